@@ -1,0 +1,451 @@
+Williwaw-SFQ slice interface
+============================
+
+The slice ``sfq_slice`` holds ``ENGINES`` start-time fair queuing engines
+(4 by default, 2 to 4 accepted) behind one dispatcher. Each engine schedules
+the 256 subscriber-group queues of one access port. The packet buffer manager
+sends enqueue events, the parent port shaper sends credits, and the slice
+answers each credit with a decision that names the queue to send from. Software
+loads weights and bucket granularity over an AHB-Lite slave on its own clock.
+
+This document is what the neighbours and the testbench see. The pipeline behind
+it is described in the specification (Williwaw-SFQ specification) and in the
+engine description (Williwaw-SFQ engine).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 1.1 GHz (909 ps)
+   * - ``core_rst_n``
+     - in
+     - 1
+     -
+     - Core reset, active low, asynchronous assertion
+   * - ``enq_valid``
+     - in
+     - 1
+     - core
+     - Enqueue event valid
+   * - ``enq_ready``
+     - out
+     - 1
+     - core
+     - Slice accepts an event at this edge
+   * - ``enq_data``
+     - in
+     - 26
+     - core
+     - {engine[2:0], queue[7:0], length[13:0], new}
+   * - ``crd_valid``
+     - in
+     - 1
+     - core
+     - Credit valid
+   * - ``crd_ready``
+     - out
+     - 1
+     - core
+     - Slice accepts a credit at this edge
+   * - ``crd_engine``
+     - in
+     - 3
+     - core
+     - Engine the credit is for
+   * - ``dec_valid``
+     - out
+     - 1
+     - core
+     - Decision valid
+   * - ``dec_ready``
+     - in
+     - 1
+     - core
+     - Shaper accepts the decision at this edge
+   * - ``dec_engine``
+     - out
+     - 3
+     - core
+     - Engine of the decision
+   * - ``dec_queue``
+     - out
+     - 8
+     - core
+     - Queue to send from
+   * - ``fab_clk``
+     - in
+     - 1
+     -
+     - Fabric clock, 400 MHz, asynchronous to ``core_clk``
+   * - ``fab_rst_n``
+     - in
+     - 1
+     -
+     - Fabric reset, active low, asynchronous assertion
+   * - ``ahb_hsel``, ``ahb_haddr[15:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     -
+     - fabric
+     - AHB-Lite slave inputs
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``
+     - out
+     -
+     - fabric
+     - AHB-Lite slave outputs
+   * - ``scan_en``, ``scan_in[15:0]``
+     - in
+     -
+     - both
+     - Scan shift enable and chain inputs (hold ``scan_en`` at 0 in function)
+   * - ``scan_out[15:0]``
+     - out
+     -
+     - both
+     - Scan chain outputs (0 in the RTL, where no chain is stitched)
+
+Length is in bytes. ``new`` is 1 when the queue has just become backlogged and
+0 for a requeue after its head was sent.
+
+Links
+-----
+
+All three links use valid and ready on ``core_clk``. A transfer happens at a
+rising edge where both are 1. Once ``valid`` is raised it stays high, with its
+data unchanged, until the transfer. ``enq_ready`` and ``crd_ready`` come from
+registers and never depend on the engine field of the event on offer, so a
+sender can compute its next ``valid`` from them without a combinational path
+through the slice.
+
+The link contract is part of the interface: the buffer manager sends each
+engine at most one enqueue event every 4 cycles, and the shaper sends each
+engine at most one credit every 4 cycles. The links themselves carry one
+transfer a cycle, so with four engines both can be busy in every cycle. A burst
+that breaks the contract is still accepted, through a skid buffer for each
+engine and the link's ready, and nothing is lost. Its latency is then counted
+from the cycle in which the engine could take it.
+
+Enqueue outcomes
+^^^^^^^^^^^^^^^^
+
+Every event that is transferred is either filed or dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - Engine field at or above ``ENGINES``
+     - Dropped and counted in ``ENQ_BAD_ENGINE``
+   * - Length 0
+     - Dropped and counted in the engine's ``ZERO_LENGTH_DROPS`` (a zero
+       increment would stop virtual time)
+   * - Queue already backlogged in its engine (listed, or filed and not yet
+       listed)
+     - Dropped and counted in ``DUPLICATE_DROPS``, because linking it twice
+       would corrupt its bucket list
+   * - Any other
+     - Filed in its engine's calendar; the queue is backlogged until its
+       decision is sent
+
+A queue is backlogged from the engine's acceptance of its event until the
+decision that names it. After that decision the buffer manager may send a
+requeue (``new`` = 0) if the queue has more packets, or nothing. Both ``new``
+and requeue events of an idle queue are filed; they differ only in how the
+start tag is taken (see Scheduling).
+
+Credits and decisions
+^^^^^^^^^^^^^^^^^^^^^
+
+Each credit for a valid engine produces exactly one decision for that engine.
+A credit for an engine at or above ``ENGINES`` is accepted, dropped and counted
+in ``CRD_BAD_ENGINE``. A credit that reaches an engine with no searchable queue
+is held in a counter (up to 63 a engine; ``crd_ready`` falls before a counter
+can overflow), and its decision follows once a queue becomes searchable. Each
+engine's decisions leave the slice in the order in which the engine chose them.
+
+Latency and rate
+^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Definition
+   * - Credit to decision
+     - 6 cycles
+     - From the edge of the credit transfer to the edge of its decision
+       transfer, with ``dec_ready`` high, for a credit to an engine that has a
+       searchable queue and owes no decision of an earlier credit
+   * - Enqueue to searchable
+     - 8 cycles
+     - From the edge of the enqueue transfer to the first edge at which a
+       credit transfer can select the queue. A testbench finds it by moving a
+       credit's edge against a queue filed in an earlier bucket than every
+       other backlogged queue of the engine
+   * - Decision interval
+     - 4 cycles
+     - Mean cycles between one engine's decisions, with credits at the
+       contract's full rate and the engine backlogged
+   * - Enqueue interval
+     - 4 cycles
+     - Mean cycles between one engine's accepted enqueue events at the
+       contract's full rate
+
+A held credit's decision follows within 6 cycles of the first edge at which a
+credit could have selected the queue, plus a wait of up to 3 cycles for a free
+slot on the decision link, because the fresh credits of other engines keep
+their fixed slots. Under the contract each engine gets a slot in every 4
+cycles.
+
+The limits hold while the link contract is kept and ``dec_ready`` is high. When
+the shaper holds ``dec_ready`` low, decisions wait in per-engine buffers of 4,
+and an engine stops choosing while its buffer and the choices in flight would
+overfill it. Its credits are then held.
+
+Scheduling
+----------
+
+Each engine runs start-time fair queuing over a calendar of 1,024 buckets.
+Virtual time ``V`` and every finish tag are 24-bit numbers compared modulo
+2^24. For an event of queue ``q`` with length ``L`` and inverse weight ``W``:
+
+1. The start tag ``S`` is the later of ``V`` and the queue's stored finish tag
+   ``F``. ``F`` is later when ``(F - V) mod 2^24`` lies in [1, 2^23). For a
+   ``new`` event ``F`` counts only if it was written in the current epoch of
+   ``V`` or the previous one, or in the epoch before those with
+   ``(F - V) mod 2^24`` below 2^22. An epoch is 2^22 units of ``V``
+   (``V[23:22]``).
+2. If ``S`` lies more than 1,023 buckets ahead of ``V``, it is clamped to the
+   start of bucket ``(V >> g) + 1023``.
+3. The increment is ``(L x W + 255) >> 8``, and the new finish tag is
+   ``F = S + increment``. It is stored with the clamped ``S``.
+4. The queue is appended to bucket ``(S >> g) mod 1024``, where ``g`` is the
+   engine's granularity (0 to 12). If that bucket's start is behind ``V`` by
+   the time the queue is filed, it goes into the current bucket instead.
+
+Each bucket is a FIFO. A credit takes the head of the current bucket. When the
+current bucket is empty, it takes the nearest non-empty bucket after it, in
+circular order, which becomes current, and ``V`` advances to that bucket's
+start. A bucket that empties stays current, and ``V`` stays, until the next
+credit finds it still empty. Weights are exact while ``1023 << g`` covers the
+largest increment in use.
+
+An example at ``g`` = 8: queue 5 with ``W`` = 256 and ``L`` = 1,000 is enqueued
+at ``V`` = 0 with no stored tag. ``S`` = 0, the increment is 1,000, ``F`` =
+1,000, and it goes to bucket 0. Its requeue after the decision starts at 1,000
+and goes to bucket 3.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Append and pop on one bucket in one cycle
+     - The append is applied first. The new queue lands behind the popped head.
+   * - Pop of a queue whose successor is being linked in that cycle
+     - The pop sees the link, and the successor becomes the bucket's head.
+   * - Pop that moves to a new bucket in the cycle in which a queue is filed
+       in a nearer bucket
+     - The pop takes the nearer bucket. A choice never skips a bucket that is
+       filed before it.
+   * - Enqueue of a queue whose state write is in flight
+     - Cannot happen as a filed event: the queue is still backlogged, so the
+       event is a duplicate and is dropped.
+   * - Weight write against an enqueue of the same queue
+     - Neither update is lost. The weight write waits while the enqueue is
+       between its state read and write, and the enqueue waits while the
+       weight write is. The enqueue uses the old weight if its read came
+       first, and the new one otherwise.
+   * - Granularity write with the calendar not empty
+     - Completes with ERROR and ``g`` is unchanged.
+   * - Credit for an engine with nothing searchable
+     - Held; its decision follows as stated under Latency and rate.
+   * - Credit or event with a bad engine ID
+     - Accepted, dropped and counted.
+   * - Event of length 0
+     - Accepted, dropped and counted.
+   * - Duplicate event
+     - Accepted, dropped and counted.
+   * - Two AHB accesses
+     - Served one at a time in AHB order.
+   * - AHB access to a core register while the core is in reset or sweeping
+     - Completes with ERROR.
+   * - AHB access in flight when either reset asserts
+     - Completes with ERROR if the fabric side keeps running. A core write that
+       has started (its register write or its state read issued) finishes.
+   * - AHB access in the first cycle after a reset ends
+     - Fabric registers answer normally. Core registers answer ERROR until the
+       core's sweep ends (``STATUS.CORE_BUSY`` = 0).
+   * - Parity error in a queue-state word
+     - Counted in ``PARITY_ERRORS`` with the queue, and ``STATUS.PARITY_ERROR``
+       is set. An enqueue that reads the word goes on with ``S = V`` and
+       ``W`` = 256 and writes a fresh word with good parity. An AHB read of
+       the word completes with ERROR.
+
+Register map
+------------
+
+The AHB slave serves 32-bit word transfers only (``HSIZE`` = 2,
+``HADDR[1:0]`` = 0). Any other size or alignment completes with ERROR. IDLE
+and BUSY transfers get a zero-wait OKAY. ERROR is the two-cycle AHB-Lite
+response. Fabric registers answer without wait states; core registers cross to
+the core and hold ``HREADYOUT`` low until the core answers. A read that ends
+in ERROR returns 0. ``HADDR[15:12]`` selects the block: 0 is the slice, 1 + e
+is engine e, and a block at or above 1 + ``ENGINES`` completes with ERROR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Offset
+     - Name
+     - Access
+     - Contents
+   * - slice
+     - 0x000
+     - ``ID``
+     - RO
+     - 0x5346_5100 + ``ENGINES``
+   * - slice
+     - 0x004
+     - ``STATUS``
+     - RO, bit 1 W1C
+     - Bit 0 ``CORE_BUSY``: the core is in reset or sweeping. Bit 1
+       ``CORE_RESET_SEEN``: set while ``CORE_BUSY``, cleared by writing 1 once
+       the core is no longer busy. It reads 1 after a fabric reset. Software
+       reloads weights when it finds this bit set.
+   * - slice
+     - 0x008
+     - ``ENQ_BAD_ENGINE``
+     - RO
+     - [15:0] events with an engine at or above ``ENGINES``
+   * - slice
+     - 0x00C
+     - ``CRD_BAD_ENGINE``
+     - RO
+     - [15:0] credits with an engine at or above ``ENGINES``
+   * - engine
+     - 0x000
+     - ``GRANULARITY``
+     - RW
+     - [3:0] ``g``, 0 to 12, reset 0. A larger value, or any write while the
+       calendar is not empty, completes with ERROR and changes nothing.
+   * - engine
+     - 0x004
+     - ``STATUS``
+     - RO, bit 1 W1C
+     - Bit 0 ``CALENDAR_EMPTY``: no queue backlogged. Bit 1 ``PARITY_ERROR``:
+       sticky.
+   * - engine
+     - 0x008
+     - ``VIRTUAL_TIME``
+     - RO
+     - [23:0] ``V``
+   * - engine
+     - 0x00C
+     - ``ZERO_LENGTH_DROPS``
+     - RO
+     - [15:0]
+   * - engine
+     - 0x010
+     - ``DUPLICATE_DROPS``
+     - RO
+     - [15:0]
+   * - engine
+     - 0x014
+     - ``PARITY_ERRORS``
+     - RO
+     - [15:0] count, [23:16] queue of the last error
+   * - engine
+     - 0x018
+     - ``PARITY_INJECT``
+     - RW
+     - Bit 0: the next state write made by an enqueue stores parity bit 62
+       inverted, and the bit then clears itself
+   * - engine
+     - 0x400 + 4q
+     - ``INV_WEIGHT[q]``
+     - RW
+     - [15:0] inverse weight of queue q (256 after reset). Writing 0 completes
+       with ERROR and changes nothing.
+   * - engine
+     - 0x800 + 4q
+     - ``FINISH_TAG[q]``
+     - RO
+     - [23:0]
+   * - engine
+     - 0xC00 + 4q
+     - ``HEAD_LENGTH[q]``
+     - RO
+     - [13:0] length of the last event filed for q
+
+Every other offset, a write to a read-only register other than its W1C bit,
+and any core register while the core is busy complete with ERROR. Counters are
+16 bits, saturate, and clear only at core reset. Unused bits read 0. The
+queue-state registers (``INV_WEIGHT``, ``FINISH_TAG``, ``HEAD_LENGTH``) are
+served in the cycles of the state memories that enqueues leave free, so they
+take a few cycles longer than the others.
+
+The inverse weight is 256 divided by the queue's share relative to a weight of
+1. A queue with ``W`` = 128 gets twice the service of one with ``W`` = 256 when
+both stay backlogged with equal lengths.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a synchronizer in
+their own domain. Each must be held low for at least 8 ns in function mode:
+three periods of the slower clock (7.5 ns), which gives the synchronizers of
+the other domain time to see it, and at least eight ``core_clk`` edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n`` alone
+     - Dispatcher and engines reset: skid buffers, credit counters, decision
+       buffers, calendars, backlog, granularity and counters are cleared.
+       ``enq_ready``, ``crd_ready`` and ``dec_valid`` go low at once, from the
+       reset pin itself, so no transfer is accepted at the edge on which the
+       reset arrives. After release each engine sweeps its queue state (256
+       words, 128 cycles), writing inverse weight 256 and finish tag 0 with
+       good parity, and the readies stay low until every sweep ends. The
+       crossing is reset too (see below). Fabric registers keep their values,
+       and ``CORE_RESET_SEEN`` is set.
+   * - ``fab_rst_n`` alone
+     - The AHB slave and the crossing are reset. The engines go on
+       scheduling, and a core register write that has started finishes.
+       ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0 during the reset.
+   * - Both
+     - Everything above.
+
+The two halves of the crossing are always reset together, from both resets,
+because a toggle handshake with one half reset would replay or lose an access.
+Each half takes the other domain's reset through a two-flop synchronizer, for
+assertion as well as release, so that a running domain never sees part of a
+reset.
+
+Scan
+----
+
+In shift mode ``scan_en`` is 1 and both clocks run at 10 ns. The chains are
+stitched after placement: 15 chains on ``core_clk`` and one on ``fab_clk``
+(chain 15), each from ``scan_in[i]`` to ``scan_out[i]``. The kit's scan
+flip-flop has only an inverted output, so a chain may invert. The reset
+synchronizers are not on any chain. In function mode ``scan_en`` must be 0.
