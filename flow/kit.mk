@@ -7,7 +7,7 @@ KIT_STAMP := $(KIT)/kit.manifest
 kit: $(KIT_STAMP)
 
 $(KIT_STAMP): FORCE
-	tclsh flow/kit.tcl $(KIT)
+	tclsh flow/kit_setup.tcl $(KIT)
 
 FORCE:
 
