@@ -1,0 +1,174 @@
+// AHB-Lite slave of the slice, in the fabric domain.
+// It serves word transfers only, answers the fabric registers ID and STATUS without wait states, and passes every other access to the register crossing, holding HREADYOUT low until the core answers.
+// Wrong sizes, misaligned addresses, writes to ID and core accesses while the core is busy end in the two-cycle ERROR response, as does every access that the core answers with an error.
+// All response outputs come from registers, and the synchronized fabric reset forces the bus to ready and OKAY at once.
+module sfq_ahb #(
+  parameter int ENGINES = 4
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        ahb_hsel,
+  input  logic [15:0] ahb_haddr,
+  // HTRANS[0] only tells SEQ from NONSEQ, and BUSY from IDLE, which this slave treats alike.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [1:0]  ahb_htrans,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        ahb_hwrite,
+  input  logic [2:0]  ahb_hsize,
+  input  logic [31:0] ahb_hwdata,
+  input  logic        ahb_hready,
+  output logic        ahb_hreadyout,
+  output logic        ahb_hresp,
+  output logic [31:0] ahb_hrdata,
+
+  output logic        cfg_req,
+  output logic        cfg_write,
+  output logic [15:0] cfg_addr,
+  output logic [31:0] cfg_wdata,
+  input  logic        cfg_ack,
+  input  logic        cfg_error,
+  input  logic [31:0] cfg_rdata,
+  input  logic        core_busy
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h5346_5100 + 32'(ENGINES);
+
+  typedef enum logic [2:0] {
+    BUS_IDLE,
+    BUS_ERROR_FIRST,
+    BUS_ERROR_SECOND,
+    BUS_ISSUE,
+    BUS_WAIT
+  } bus_state_t;
+
+  bus_state_t  state;
+  logic        hreadyout_q;
+  logic        hresp_q;
+  logic        status_write;
+  logic        core_reset_seen;
+
+  // address phase decode
+  logic        accept;
+  logic        word_transfer;
+  logic        slice_block;
+  logic        is_id;
+  logic        is_status;
+  logic        access_error;
+  logic [31:0] fabric_rdata;
+
+  assign accept        = hreadyout_q && ahb_hsel && ahb_hready && ahb_htrans[1];
+  assign word_transfer = ahb_hsize == 3'd2 && ahb_haddr[1:0] == 2'd0;
+  assign slice_block   = ahb_haddr[15:12] == 4'd0;
+  assign is_id         = slice_block && ahb_haddr[11:0] == 12'h000;
+  assign is_status     = slice_block && ahb_haddr[11:0] == 12'h004;
+
+  // The core decodes its own offsets, so only what the fabric can judge alone is refused here.
+  assign access_error = !word_transfer || (is_id && ahb_hwrite) || (!is_id && !is_status && core_busy);
+
+  always_comb begin
+    if (is_id) begin
+      fabric_rdata = ID_VALUE;
+    end else begin
+      fabric_rdata = {30'd0, core_reset_seen, core_busy};
+    end
+  end
+
+  // transfer state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= BUS_IDLE;
+    end else begin
+      case (state)
+        BUS_ERROR_FIRST: begin
+          state <= BUS_ERROR_SECOND;
+        end
+        BUS_ISSUE: begin
+          state <= BUS_WAIT;
+        end
+        BUS_WAIT: begin
+          if (cfg_ack && cfg_error) begin
+            state <= BUS_ERROR_FIRST;
+          end else if (cfg_ack) begin
+            state <= BUS_IDLE;
+          end
+        end
+        default: begin
+          if (accept && access_error) begin
+            state <= BUS_ERROR_FIRST;
+          end else if (accept && !is_id && !is_status) begin
+            state <= BUS_ISSUE;
+          end else begin
+            state <= BUS_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // response registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hreadyout_q <= 1'b1;
+      hresp_q     <= 1'b0;
+      ahb_hrdata  <= '0;
+    end else begin
+      case (state)
+        BUS_ERROR_FIRST: begin
+          hreadyout_q <= 1'b1;
+          hresp_q     <= 1'b1;
+          ahb_hrdata  <= '0;
+        end
+        BUS_ISSUE: begin
+          hreadyout_q <= 1'b0;
+          hresp_q     <= 1'b0;
+          ahb_hrdata  <= '0;
+        end
+        BUS_WAIT: begin
+          hreadyout_q <= cfg_ack && !cfg_error;
+          hresp_q     <= cfg_ack && cfg_error;
+          ahb_hrdata  <= cfg_ack && !cfg_error && !cfg_write ? cfg_rdata : 32'd0;
+        end
+        default: begin
+          hreadyout_q <= !accept || (!access_error && (is_id || is_status));
+          hresp_q     <= accept && access_error;
+          ahb_hrdata  <= accept && !access_error && (is_id || is_status) && !ahb_hwrite ? fabric_rdata : 32'd0;
+        end
+      endcase
+    end
+  end
+
+  assign ahb_hreadyout = hreadyout_q || !rst_n;
+  assign ahb_hresp     = hresp_q && rst_n;
+
+  // crossing request, sent with the data phase's HWDATA
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      cfg_write <= ahb_hwrite;
+      cfg_addr  <= ahb_haddr;
+    end
+  end
+
+  assign cfg_req   = state == BUS_ISSUE;
+  assign cfg_wdata = ahb_hwdata;
+
+  // STATUS write, applied at the end of its data phase
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_write <= 1'b0;
+    end else begin
+      status_write <= accept && !access_error && is_status && ahb_hwrite;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_reset_seen <= 1'b1;
+    end else if (core_busy) begin
+      core_reset_seen <= 1'b1;
+    end else if (status_write && ahb_hwdata[1]) begin
+      core_reset_seen <= 1'b0;
+    end
+  end
+
+endmodule
