@@ -84,29 +84,28 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[15]}]
 
 # resets
 # core_rst_n asserts asynchronously: one core period brings it to its reset synchronizer and to the link outputs that it forces low.
-set_max_delay $core_period -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # Nothing samples core_rst_n on a clock edge that a hold check could protect.
 set_false_path -hold -from [get_ports core_rst_n]
 # fab_rst_n asserts asynchronously: one fabric period brings it to its reset synchronizer.
-set_max_delay $fabric_period -from [get_ports fab_rst_n]
+set_max_delay $fabric_period -ignore_clock_latency -from [get_ports fab_rst_n]
 # Nothing samples fab_rst_n on a clock edge that a hold check could protect.
 set_false_path -hold -from [get_ports fab_rst_n]
 
 # fabric-core crossing in u_cfg_sync
-# Toggles, busy and resets cross through the first stages of two-flop synchronizers, and the words of an access
-# are held by the sender while the receiver's copy loads them, so each path is bounded by one period of the
-# receiving clock and loses only its hold check.
-set synchronizers [get_cells {u_cfg_sync.*_sync.sync_stage1*}]
-set core_copies [get_cells {u_cfg_sync.core_write* u_cfg_sync.core_addr* u_cfg_sync.core_wdata*}]
-set fabric_copies [get_cells {u_cfg_sync.fab_error* u_cfg_sync.fab_rdata*}]
+# Toggles, busy and the resets cross through the first stages of two-flop synchronizers, and the words of an
+# access are held by the sender while the receiver's copy loads them, so each path is bounded by one period of
+# the receiving clock and loses only its hold check.
+set core_ends [get_cells {u_cfg_sync.u_req_sync.sync_stage1* u_cfg_sync.u_fab_reset_sync.sync_stage1* u_cfg_sync.core_write* u_cfg_sync.core_addr* u_cfg_sync.core_wdata*}]
+set fabric_ends [get_cells {u_cfg_sync.u_ack_sync.sync_stage1* u_cfg_sync.u_busy_sync.sync_stage1* u_cfg_sync.u_core_reset_sync.sync_stage1* u_cfg_sync.fab_error* u_cfg_sync.fab_rdata*}]
 # Fabric-to-core crossing: the request toggle, the fabric reset and the held access, within one core period.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks fab_clk] -to [concat $synchronizers $core_copies]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fab_clk] -to $core_ends
 # Fabric-to-core crossing: the clocks are asynchronous, so a hold check there has no meaning.
-set_false_path -hold -from [get_clocks fab_clk] -to [concat $synchronizers $core_copies]
+set_false_path -hold -from [get_clocks fab_clk] -to $core_ends
 # Core-to-fabric crossing: the acknowledge toggle, busy, the core reset and the held answer, within one fabric period.
-set_max_delay $fabric_period -ignore_clock_latency -from [get_clocks core_clk] -to [concat $synchronizers $fabric_copies]
+set_max_delay $fabric_period -ignore_clock_latency -from [get_clocks core_clk] -to $fabric_ends
 # Core-to-fabric crossing: the clocks are asynchronous, so a hold check there has no meaning.
-set_false_path -hold -from [get_clocks core_clk] -to [concat $synchronizers $fabric_copies]
+set_false_path -hold -from [get_clocks core_clk] -to $fabric_ends
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
