@@ -1,6 +1,6 @@
 // Dispatcher between the three core links and the engines.
 // Enqueue events pass an input register into a skid buffer per engine, whose head the engine takes, and credits pass an input register into a held-credit counter per engine, which strobes the engine's pop whenever the engine can choose and its decision buffer has room.
-// Each engine's decisions queue in their own small buffer, and one output register merges them: a credit reserves its engine's turn at the output register four cycles after its own input register, when its decision is due, and turns that no credit reserved go round robin to engines with waiting decisions.
+// Each engine's decisions queue in their own small buffer, and a merge moves one a cycle to the output register: a credit reserves its engine's turn four cycles after its own input register, when its decision is due, turns that no credit reserved go round robin, and a spare register takes the merged decision while the shaper holds dec_ready low.
 // Both readies come from registers that look at every engine's buffer, never at the engine field on offer, and are forced low by the reset pin and while any engine is busy.
 module sfq_dispatch #(
   parameter int ENGINES = 4
@@ -203,7 +203,6 @@ module sfq_dispatch #(
   logic [ENGINES-1:0]      dec_pending;
   logic [ENGINES-1:0][7:0] dec_head;
   logic [ENGINES-1:0]      grant;
-  logic                    out_free;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine_credit
     logic                       credit_new;
@@ -213,8 +212,10 @@ module sfq_dispatch #(
     logic [2:0]                 fifo_count;
     logic [DEC_DEPTH-1:0][7:0]  fifo_entry;
     logic                       fifo_room;
-    logic                       fifo_push;
-    logic                       fifo_pop;
+    logic [2:0]                 count_waiting;
+    logic [2:0]                 count_taken;
+    logic [DEC_DEPTH-1:0][7:0]  entry_waiting;
+    logic [DEC_DEPTH-1:0][7:0]  entry_taken;
 
     assign credit_new = crd_in_valid && crd_in_engine == 3'(e);
     assign has_credit = credit_count != 6'd0 || credit_new;
@@ -223,11 +224,14 @@ module sfq_dispatch #(
     assign fifo_room     = fifo_count + 3'(pop_history[0]) + 3'(pop_history[1]) + 3'(pop_history[2]) < 3'(DEC_DEPTH);
     assign engine_pop[e] = has_credit && engine_pop_ready[e] && fifo_room;
 
+    // The pop arrives late from the engine, so it only selects between counts prepared from the flops.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         credit_count <= '0;
-      end else begin
-        credit_count <= credit_count + 6'(credit_new) - 6'(engine_pop[e]);
+      end else if (credit_new && !engine_pop[e]) begin
+        credit_count <= credit_count + 6'd1;
+      end else if (!credit_new && engine_pop[e]) begin
+        credit_count <= credit_count - 6'd1;
       end
     end
 
@@ -242,17 +246,47 @@ module sfq_dispatch #(
       end
     end
 
-    // A decision goes straight to the output register when the buffer is empty and the engine wins the slot.
+    // A decision goes straight to the output register when the buffer is empty and the engine wins the turn.
     assign dec_pending[e] = fifo_count != 3'd0 || engine_dec_valid[e];
     assign dec_head[e]    = fifo_count != 3'd0 ? fifo_entry[0] : engine_dec_queue[e];
-    assign fifo_pop       = grant[e] && fifo_count != 3'd0;
-    assign fifo_push      = engine_dec_valid[e] && !(grant[e] && fifo_count == 3'd0);
+
+    // buffer update
+    always_comb begin
+      count_waiting = fifo_count + 3'(engine_dec_valid[e]);
+      if (fifo_count == 3'd0) begin
+        count_taken = 3'd0;
+      end else begin
+        count_taken = fifo_count - 3'd1 + 3'(engine_dec_valid[e]);
+      end
+      for (int i = 0; i < DEC_DEPTH; i++) begin
+        if (engine_dec_valid[e] && 3'(i) == fifo_count) begin
+          entry_waiting[i] = engine_dec_queue[e];
+        end else begin
+          entry_waiting[i] = fifo_entry[i];
+        end
+        if (engine_dec_valid[e] && 3'(i + 1) == fifo_count) begin
+          entry_taken[i] = engine_dec_queue[e];
+        end else begin
+          entry_taken[i] = fifo_entry[(i + 1) % DEC_DEPTH];
+        end
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         fifo_count <= '0;
+      end else if (grant[e]) begin
+        fifo_count <= count_taken;
       end else begin
-        fifo_count <= fifo_count + 3'(fifo_push) - 3'(fifo_pop);
+        fifo_count <= count_waiting;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (grant[e]) begin
+        fifo_entry <= entry_taken;
+      end else if (engine_dec_valid[e]) begin
+        fifo_entry <= entry_waiting;
       end
     end
 
@@ -260,21 +294,7 @@ module sfq_dispatch #(
     always_ff @(posedge clk) begin
       if (rst_n) begin
         assert (engine_dec_valid[e] == pop_history[2]);
-        assert (!(fifo_push && !fifo_pop && fifo_count == 3'(DEC_DEPTH)));
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      for (int i = 0; i < DEC_DEPTH; i++) begin
-        if (fifo_pop) begin
-          if (fifo_push && 3'(i + 1) == fifo_count) begin
-            fifo_entry[i] <= engine_dec_queue[e];
-          end else if (i < DEC_DEPTH - 1) begin
-            fifo_entry[i] <= fifo_entry[(i + 1) % DEC_DEPTH];
-          end
-        end else if (fifo_push && 3'(i) == fifo_count) begin
-          fifo_entry[i] <= engine_dec_queue[e];
-        end
+        assert (!(engine_dec_valid[e] && !grant[e] && fifo_count == 3'(DEC_DEPTH)));
       end
     end
   end
@@ -291,6 +311,12 @@ module sfq_dispatch #(
 
   // decision merge
   logic               dec_valid_q;
+  logic               out_free;
+  logic               spare_valid;
+  logic [2:0]         spare_engine;
+  logic [7:0]         spare_queue;
+  logic               merge_open;
+  logic               merge_any;
   logic [ENGINES-1:0] reserved;
   logic               reserved_hit;
   logic [ENGINES-1:0] round_robin_next;
@@ -314,9 +340,11 @@ module sfq_dispatch #(
   assign round_robin_pick  = round_robin_mask != '0 ? round_robin_mask : dec_pending;
   assign round_robin_grant = round_robin_pick & (~round_robin_pick + ENGINES'(1));
 
+  // The merge runs while the spare register is empty, so dec_ready never reaches the buffers.
+  assign merge_open = !spare_valid;
   assign slot_grant = reserved_hit ? reserved : round_robin_grant;
-  assign out_free   = !dec_valid_q || dec_ready;
-  assign grant      = out_free ? slot_grant : '0;
+  assign grant      = merge_open ? slot_grant : '0;
+  assign merge_any  = merge_open && dec_pending != '0;
 
   always_comb begin
     grant_engine = '0;
@@ -330,17 +358,19 @@ module sfq_dispatch #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       round_robin_next <= ENGINES'(1);
-    end else if (out_free && !reserved_hit && dec_pending != '0) begin
+    end else if (merge_any && !reserved_hit) begin
       round_robin_next <= {round_robin_grant[ENGINES-2:0], round_robin_grant[ENGINES-1]};
     end
   end
 
-  // output register
+  // output register and its spare
+  assign out_free = !dec_valid_q || dec_ready;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dec_valid_q <= 1'b0;
     end else if (out_free) begin
-      dec_valid_q <= dec_pending != '0;
+      dec_valid_q <= spare_valid || merge_any;
     end
   end
 
@@ -348,9 +378,30 @@ module sfq_dispatch #(
     if (!rst_n) begin
       dec_engine <= '0;
       dec_queue  <= '0;
-    end else if (out_free && dec_pending != '0) begin
+    end else if (out_free && spare_valid) begin
+      dec_engine <= spare_engine;
+      dec_queue  <= spare_queue;
+    end else if (out_free && merge_any) begin
       dec_engine <= grant_engine;
       dec_queue  <= grant_queue;
+    end
+  end
+
+  // A decision merged while the shaper holds the output waits in the spare.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spare_valid <= 1'b0;
+    end else if (out_free) begin
+      spare_valid <= 1'b0;
+    end else if (merge_any) begin
+      spare_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!out_free && merge_any) begin
+      spare_engine <= grant_engine;
+      spare_queue  <= grant_queue;
     end
   end
 
