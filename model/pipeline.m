@@ -19,12 +19,21 @@ const
   -- under the target latency split.
   REQUEUE_GAP: 0;
 
-  -- The tails read sits one stage ahead of the list write, because the tails
-  -- macro reads on the clock edge. With the lookahead it addresses the bucket
-  -- that the list write will pick, judged against V after any move chosen in
-  -- the same cycle. Without it the read follows V of its own cycle, and a move
-  -- in that cycle leaves the list write with the tail of another bucket.
-  TAILS_LOOKAHEAD: true;
+  -- Idle cycles between two credits. The link contract gives 3, and the
+  -- directed cases keep it. At 0 the check also covers credits that the
+  -- dispatcher has held and releases back to back.
+  CREDIT_GAP: 0;
+
+  -- The tails macro reads on the clock edge, so the tail that the list write
+  -- links behind is read in an earlier stage, while a pop may still move cur.
+  --   0: one read in the cycle before the list write, of the bucket that R1
+  --      gives against V of that cycle (fails when a move comes in that cycle)
+  --   1: one read in that cycle, with R1 judged against V after its move
+  --   2: the own bucket's tail read two cycles ahead, and in the cycle before
+  --      the list write the current bucket's tail, or the candidate's when
+  --      the current bucket is empty and a pop may move there
+  TAILS_RULE: 2;
+  OWN_TAIL_STAGE: 3;
 
 type
   queue_t: 0 .. QUEUES - 1;
@@ -47,6 +56,8 @@ type
     stage: stage_t;
     bucket: bucket_t;
     offset: offset_t;
+    own_tail_bucket: bucket_t;
+    own_tail: queue_t;
     tail_bucket: bucket_t;
     tail: queue_t;
   end;
@@ -55,6 +66,14 @@ type
     origin: bucket_t;
     found: boolean;
     target: bucket_t;
+  end;
+
+  -- what the list write did in this cycle, for the pop behind it
+  append_t: record
+    done: boolean;
+    bucket: bucket_t;
+    remap: boolean;
+    linked: queue_t;
   end;
 
   order_t: record
@@ -88,6 +107,7 @@ var
   pop_stage: pop_stage_t;
   pop_head: queue_t;
   held: boolean;
+  credit_idle: 0 .. CREDIT_GAP;
   wait: 0 .. WAIT_LIMIT;
 
   -- reference: each bucket's queues in append order
@@ -173,21 +193,32 @@ begin
   undefine order[b].items[order[b].count];
 end;
 
-procedure read_tails();
+procedure read_tail(slot: slot_t; b: bucket_t);
 begin
-  for slot := 0 to 1 do
-    if slot < entry_count & entries[slot].stage = TAILS_STAGE then
-      if entries[slot].offset < 0 then
-        entries[slot].tail_bucket := cur;
-      else
-        entries[slot].tail_bucket := entries[slot].bucket;
-      end;
-      if bitmap[entries[slot].tail_bucket] then
-        entries[slot].tail := tails[entries[slot].tail_bucket];
-      else
-        undefine entries[slot].tail;
-      end;
-    end;
+  entries[slot].tail_bucket := b;
+  if bitmap[b] then
+    entries[slot].tail := tails[b];
+  else
+    undefine entries[slot].tail;
+  end;
+end;
+
+procedure read_own_tail(slot: slot_t);
+begin
+  entries[slot].own_tail_bucket := entries[slot].bucket;
+  if bitmap[entries[slot].bucket] then
+    entries[slot].own_tail := tails[entries[slot].bucket];
+  else
+    undefine entries[slot].own_tail;
+  end;
+end;
+
+procedure read_remap_tail(slot: slot_t);
+begin
+  if entries[slot].offset < 0 then
+    read_tail(slot, cur);
+  else
+    read_tail(slot, entries[slot].bucket);
   end;
 end;
 
@@ -221,72 +252,38 @@ begin
   pop_stage := POP_IDLE;
   undefine pop_head;
   held := false;
+  credit_idle := CREDIT_GAP;
   wait := 0;
 end;
 
--- take: queue taken this cycle, QUEUES for none
--- offset: start-tag bucket ahead of V, drawn in the tag stage
--- credit: a credit reaches the engine this cycle
-ruleset take: 0 .. QUEUES do
-ruleset offset: 0 .. BUCKETS - 1 do
-ruleset credit: boolean do
-rule "cycle"
-  (take = QUEUES | (!backlog[take] & idle_for[take] = REQUEUE_GAP & take_allowed()))
-  & (offset = 0 | tag_due())
-  & !(credit & held)
-==>
+procedure list_write(var append: append_t);
 var
-  next_search: search_t;
-  appended: boolean;
-  append_bucket: bucket_t;
-  remap: boolean;
   b: bucket_t;
   q: queue_t;
-  h: queue_t;
-  target: bucket_t;
-  best: 0 .. BUCKETS;
-  move: 0 .. BUCKETS - 1;
-  candidate: search_t;
-  ready: boolean;
-  linked: queue_t;
 begin
-  -- search reads the registers at the start of the cycle
-  next_search := find_next(cur);
-
-  -- tag stage
-  for slot := 0 to 1 do
-    if slot < entry_count & entries[slot].stage = TAG_STAGE then
-      entries[slot].bucket := (cur + offset) % BUCKETS;
-      entries[slot].offset := offset;
-    end;
-  end;
-
-  if !TAILS_LOOKAHEAD then
-    read_tails();
-  end;
-
-  appended := false;
-  undefine append_bucket;
-  undefine linked;
-  undefine remap;
-  undefine h;
-
-  -- list write, ahead of any pop in the same cycle
   if entry_count > 0 & entries[0].stage = WRITE_STAGE then
     q := entries[0].queue;
-    remap := entries[0].offset < 0;
-    if remap then
+    append.remap := entries[0].offset < 0;
+    if append.remap then
       b := cur;
     else
       b := entries[0].bucket;
     end;
-    assert remap | entries[0].offset >= 0 "append lands behind the current bucket";
-    cover "append remapped into a non-empty current bucket" remap & bitmap[b];
-    cover "append remapped into an empty current bucket" remap & !bitmap[b];
-    cover "append refills the emptied current bucket" !remap & b = cur & !bitmap[b];
+    assert append.remap | entries[0].offset >= 0 "append lands behind the current bucket";
+    cover "append remapped into a non-empty current bucket" append.remap & bitmap[b];
+    cover "append remapped into an empty current bucket" append.remap & !bitmap[b];
+    cover "append refills the emptied current bucket" !append.remap & b = cur & !bitmap[b];
+    if TAILS_RULE = 2 & b != cur then
+      entries[0].tail_bucket := entries[0].own_tail_bucket;
+      if isundefined(entries[0].own_tail) then
+        undefine entries[0].tail;
+      else
+        entries[0].tail := entries[0].own_tail;
+      end;
+    end;
     if bitmap[b] then
       assert entries[0].tail_bucket = b "append links behind the tail of another bucket";
-      linked := entries[0].tail;
+      append.linked := entries[0].tail;
       links[entries[0].tail].succ := q;
       links[entries[0].tail].valid := true;
       tails[b] := q;
@@ -302,23 +299,29 @@ begin
     links[q].valid := false;
     undefine links[q].succ;
     push_order(b, q);
-    appended := true;
-    append_bucket := b;
+    append.done := true;
+    append.bucket := b;
 
     entries[0] := entries[1];
     undefine entries[1];
     entry_count := entry_count - 1;
   end;
+end;
 
-  -- pop pipeline
-  if credit then
-    held := true;
-  end;
+-- commit, head stage or choice; decided is the queue committed
+procedure pop_step(var append: append_t; var decided: queue_t);
+var
+  h: queue_t;
+  target: bucket_t;
+  best: 0 .. BUCKETS;
+  move: 0 .. BUCKETS - 1;
+  candidate: search_t;
+begin
   if pop_stage = POP_COMMIT then
     h := pop_head;
     assert backlog[h] "decision for a queue that is not backlogged";
     assert order[cur].count > 0 & order[cur].items[0] = h "bucket not served in append order";
-    cover "commit sees a link written in its own cycle" !isundefined(linked) & linked = h;
+    cover "commit sees a link written in its own cycle" !isundefined(append.linked) & append.linked = h;
     cover "commit empties the current bucket" !links[h].valid;
     if links[h].valid then
       cur_head := links[h].succ;
@@ -334,10 +337,11 @@ begin
     pop_order(cur);
     pop_stage := POP_IDLE;
     undefine pop_head;
+    decided := h;
   elsif pop_stage = POP_HEAD then
     pop_stage := POP_COMMIT;
   elsif held then
-    -- choose: stay, or move to the nearest non-empty bucket after cur
+    -- stay, or move to the nearest non-empty bucket after cur
     candidate := search[SEARCH_CYCLES];
     assert candidate.origin = cur "choose without a candidate for the present cur";
     best := BUCKETS;
@@ -350,13 +354,12 @@ begin
       best := ahead(recent_bucket, cur);
       target := recent_bucket;
     end;
-    if appended & append_bucket != cur & ahead(append_bucket, cur) < best then
-      best := ahead(append_bucket, cur);
-      target := append_bucket;
+    if append.done & append.bucket != cur & ahead(append.bucket, cur) < best then
+      best := ahead(append.bucket, cur);
+      target := append.bucket;
     end;
-    ready := cur_nonempty | best < BUCKETS;
 
-    if ready then
+    if cur_nonempty | best < BUCKETS then
       if cur_nonempty then
         h := cur_head;
       else
@@ -366,7 +369,7 @@ begin
             assert order[(cur + distance) % BUCKETS].count = 0 "pick skips a nearer non-empty bucket";
           end;
         end;
-        cover "move takes the bucket appended in its own cycle" appended & target = append_bucket;
+        cover "move takes the bucket appended in its own cycle" append.done & target = append.bucket;
         cover "move takes an append that the search has not seen"
           recent_valid & target = recent_bucket & !(candidate.found & candidate.target = target);
         cover "move leaves a pending tails read behind"
@@ -388,21 +391,91 @@ begin
         undefine heads[target];
         cur_head := h;
       end;
-      cover "stay after the current bucket was refilled" cur_nonempty & appended & append_bucket = cur & !remap;
+      cover "stay after the current bucket was refilled"
+        cur_nonempty & append.done & append.bucket = cur & !append.remap;
       assert backlog[h] "decision for a queue that is not backlogged";
       pop_head := h;
       pop_stage := POP_HEAD;
       held := false;
     end;
   end;
+end;
 
-  if TAILS_LOOKAHEAD then
-    read_tails();
+-- take: queue taken this cycle, QUEUES for none
+-- offset: start-tag bucket ahead of V, drawn in the tag stage
+-- credit: a credit reaches the engine this cycle
+ruleset take: 0 .. QUEUES do
+ruleset offset: 0 .. BUCKETS - 1 do
+ruleset credit: boolean do
+rule "cycle"
+  (take = QUEUES | (!backlog[take] & idle_for[take] = REQUEUE_GAP & take_allowed()))
+  & (offset = 0 | tag_due())
+  & !(credit & (held | credit_idle < CREDIT_GAP))
+==>
+var
+  next_search: search_t;
+  append: append_t;
+  decided: queue_t;
+begin
+  -- search reads the registers at the start of the cycle
+  next_search := find_next(cur);
+
+  -- tag stage
+  for slot := 0 to 1 do
+    if slot < entry_count & entries[slot].stage = TAG_STAGE then
+      entries[slot].bucket := (cur + offset) % BUCKETS;
+      entries[slot].offset := offset;
+    end;
+  end;
+
+  -- tails reads from the registers at the start of the cycle
+  for slot := 0 to 1 do
+    if slot < entry_count then
+      if TAILS_RULE = 0 & entries[slot].stage = TAILS_STAGE then
+        read_remap_tail(slot);
+      end;
+      if TAILS_RULE = 2 & entries[slot].stage = OWN_TAIL_STAGE then
+        read_own_tail(slot);
+      end;
+      if TAILS_RULE = 2 & entries[slot].stage = TAILS_STAGE then
+        if cur_nonempty | !search[SEARCH_CYCLES].found then
+          read_tail(slot, cur);
+        else
+          read_tail(slot, search[SEARCH_CYCLES].target);
+        end;
+      end;
+    end;
+  end;
+
+  append.done := false;
+  undefine append.bucket;
+  undefine append.remap;
+  undefine append.linked;
+  undefine decided;
+
+  -- the list write comes ahead of the pop in the same cycle
+  list_write(append);
+
+  if credit then
+    held := true;
+    credit_idle := 0;
+  elsif credit_idle < CREDIT_GAP then
+    credit_idle := credit_idle + 1;
+  end;
+  pop_step(append, decided);
+
+  -- with lookahead, the tails read follows any move of this cycle
+  for slot := 0 to 1 do
+    if TAILS_RULE = 1 & slot < entry_count & entries[slot].stage = TAILS_STAGE then
+      read_remap_tail(slot);
+    end;
   end;
 
   -- search registers and the appends they have not seen
-  for i := SEARCH_CYCLES to 2 by -1 do
-    search[i] := search[i - 1];
+  for i := 1 to SEARCH_CYCLES do
+    if i < SEARCH_CYCLES then
+      search[SEARCH_CYCLES + 1 - i] := search[SEARCH_CYCLES - i];
+    end;
   end;
   search[1] := next_search;
   if recent_valid then
@@ -414,9 +487,9 @@ begin
       recent_age := recent_age + 1;
     end;
   end;
-  if appended then
+  if append.done then
     recent_valid := true;
-    recent_bucket := append_bucket;
+    recent_bucket := append.bucket;
     recent_age := 1;
   end;
 
@@ -425,8 +498,8 @@ begin
       idle_for[q] := idle_for[q] + 1;
     end;
   end;
-  if !isundefined(h) & pop_stage = POP_IDLE then
-    idle_for[h] := 0;
+  if !isundefined(decided) then
+    idle_for[decided] := 0;
   end;
 
   -- enqueue stages advance, then the take
