@@ -1,12 +1,13 @@
 // AHB-Lite slave of the slice, in the fabric domain.
 // It serves word transfers only, answers the fabric registers ID and STATUS without wait states, and passes every other access to the register crossing, holding HREADYOUT low until the core answers.
 // Wrong sizes, misaligned addresses, writes to ID and core accesses while the core is busy end in the two-cycle ERROR response, as does every access that the core answers with an error.
-// All response outputs come from registers, and the synchronized fabric reset forces the bus to ready and OKAY at once.
+// All response outputs come from registers, and the fabric reset forces the bus to ready and OKAY at once, then holds HREADYOUT low from the pin's release until the slave leaves reset.
 module sfq_ahb #(
   parameter int ENGINES = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_n_pin,
 
   input  logic        ahb_hsel,
   input  logic [15:0] ahb_haddr,
@@ -138,7 +139,9 @@ module sfq_ahb #(
     end
   end
 
-  assign ahb_hreadyout = hreadyout_q || !rst_n;
+  // In reset the bus sees ready and OKAY. Once the pin is released, HREADYOUT stays low until the synchronized
+  // reset follows, so a transfer started in the first cycle after the reset waits instead of being lost.
+  assign ahb_hreadyout = rst_n ? hreadyout_q : !rst_n_pin;
   assign ahb_hresp     = hresp_q && rst_n;
 
   // crossing request, sent with the data phase's HWDATA

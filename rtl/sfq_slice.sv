@@ -151,6 +151,7 @@ module sfq_slice #(
   ) u_ahb (
     .clk           (fab_clk),
     .rst_n         (fab_rst_sync_n),
+    .rst_n_pin     (fab_rst_n),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),
