@@ -1,0 +1,55 @@
+Williwaw-SFQ memory release
+===========================
+
+The memory release withdraws the 256x64 single-port shape
+(``fakeram_256x64``) for yield. The slice had planned one such macro an engine
+for its queue state. Each is replaced by two ``fakeram7_128x64`` banks, and the
+bucket link that the old word carried moves to flip-flops. The bucket heads and
+tails keep their two-port ``fakeregfile_128x64`` macros, which the release does
+not touch.
+
+The technology set-up (``make kit``) builds the kit that synthesis, the flow
+and sign-off read, in ``build/kit``, and leaves out every view of the 256x64
+shape. ``make check-release`` fails if the kit still holds such a view or any
+netlist names such a macro.
+
+Instance map
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Withdrawn instance
+     - Replacement banks
+     - Queues
+   * - ``g_engine[e].u_engine.u_qstate`` (one ``fakeram_256x64``)
+     - ``g_engine[e].u_engine.u_qstate.u_bank0.u_ram`` and
+       ``g_engine[e].u_engine.u_qstate.u_bank1.u_ram``
+       (``fakeram7_128x64`` each)
+     - Even queues in bank 0 and odd queues in bank 1, word ``q[7:1]``
+
+This holds for each engine e from 0 to ``ENGINES`` - 1.
+
+Capacity
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Withdrawn
+     - Replacement
+   * - Words an engine
+     - 256 x 64 bits
+     - 2 x 128 x 64 bits
+   * - Bits an engine
+     - 16,384
+     - 16,384
+   * - State per queue
+     - 24-bit finish tag, 16-bit inverse weight, 14-bit head length, 8-bit
+       bucket link, parity
+     - The same, with the link in a 256 x 9-bit flip-flop array beside the
+       lists, and its 8 bits of the word reserved
+   * - Accesses a cycle
+     - 1
+     - 2 (one for each bank)
