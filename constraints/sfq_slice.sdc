@@ -83,11 +83,11 @@ set_output_delay {*}$fabric -max $fabric_scan_delay [get_ports {scan_out[15]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[15]}]
 
 # resets
-# core_rst_n asserts asynchronously: one core period brings it to its reset synchronizer and to the link outputs that it forces low.
+# core_rst_n is asynchronous: one core period brings it to its reset synchronizer and to the link outputs that it forces low.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # Nothing samples core_rst_n on a clock edge that a hold check could protect.
 set_false_path -hold -from [get_ports core_rst_n]
-# fab_rst_n asserts asynchronously: one fabric period brings it to its reset synchronizer.
+# fab_rst_n is asynchronous: one fabric period brings it to its reset synchronizer and to ahb_hreadyout, which follows it.
 set_max_delay $fabric_period -ignore_clock_latency -from [get_ports fab_rst_n]
 # Nothing samples fab_rst_n on a clock edge that a hold check could protect.
 set_false_path -hold -from [get_ports fab_rst_n]
