@@ -1,0 +1,97 @@
+# Layout flow: settings by stage, and what each stage is built from
+
+PNR_DIR       ?= $(BUILD)/pnr
+SYNTH_NETLIST ?= $(BUILD)/synth/$(TOP).v
+SDC_FILE      ?= constraints/$(TOP).sdc
+SIGNOFF_MODE  ?= func
+
+# every stage
+export DESIGN_NAME       := $(TOP)
+export PLATFORM_DIR      ?= $(abspath $(KIT))
+export RESULTS_DIR       := $(PNR_DIR)
+export SYNTH_NETLIST SDC_FILE SIGNOFF_MODE
+export ASAP7_USE_VT      := LVT RVT SLVT
+export DONT_USE_CELLS    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export REPAIR_ONLY_CELLS := *_ASAP7_75t_SL
+export MIN_ROUTING_LAYER := M2
+export MAX_ROUTING_LAYER := M7
+
+# floorplan
+export PLACE_SITE          := asap7sc7p5t
+export CORE_UTILIZATION    := 63
+export CORE_ASPECT_RATIO   := 0.6667
+export CORE_MARGIN         := 2
+export MACRO_PLACE_HALO    := 1 1
+export MACRO_PLACE_CHANNEL := 12
+export HOLD_BUF_CELL       := BUFx2_ASAP7_75t_R
+export IO_PLACER_H         := M4
+export IO_PLACER_V         := M5
+export TAP_CELL_NAME       := TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE        := 25
+
+# scan
+export TIELO_CELL_AND_PORT := TIELOx1_ASAP7_75t_R L
+export SCAN_EXCLUDE        := *rst_sync.*
+export SCAN_SYNC_FIRST     := *.sync_stage1*
+export SCAN_CHAINS         := core_clk 15 fab_clk 1
+export SCAN_BAND           := 3
+export SCAN_ENABLE_FANOUT  := 24
+export SCAN_ENABLE_BUFFER  := BUFx4_ASAP7_75t_R
+
+# global placement
+export PLACE_DENSITY                      := 0.70
+export GPL_TIMING_DRIVEN                  := 1
+export GPL_ROUTABILITY_DRIVEN             := 1
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT := 1
+
+# detailed placement and repair (ps)
+export SETUP_SLACK_MARGIN := 0
+export HOLD_SLACK_MARGIN  := 10
+export TNS_END_PERCENT    := 100
+
+COMMON_SETTINGS      := DESIGN_NAME PLATFORM_DIR SIGNOFF_MODE ASAP7_USE_VT \
+                        DONT_USE_CELLS REPAIR_ONLY_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+2_floorplan_SETTINGS := PLACE_SITE CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN MACRO_PLACE_HALO \
+                        MACRO_PLACE_CHANNEL HOLD_BUF_CELL IO_PLACER_H IO_PLACER_V TAP_CELL_NAME \
+                        TAP_DISTANCE SCAN_EXCLUDE
+2_pdn_SETTINGS       := MACRO_PLACE_HALO
+2_scan_swap_SETTINGS := TIELO_CELL_AND_PORT SCAN_EXCLUDE
+3_gplace_SETTINGS    := PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
+                        CELL_PAD_IN_SITES_GLOBAL_PLACEMENT
+3_scan_SETTINGS      := SCAN_SYNC_FIRST SCAN_CHAINS SCAN_BAND SCAN_ENABLE_FANOUT SCAN_ENABLE_BUFFER
+3_place_SETTINGS     := SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT
+
+# stages, each on the one before
+2_floorplan_SCRIPT := flow/floorplan.tcl
+2_pdn_SCRIPT       := flow/pdn.tcl
+2_scan_swap_SCRIPT := flow/scan_swap.tcl
+3_gplace_SCRIPT    := flow/global_place.tcl
+3_scan_SCRIPT      := flow/scan_stitch.tcl
+3_place_SCRIPT     := flow/place.tcl
+
+2_pdn_PREVIOUS       := 2_floorplan
+2_scan_swap_PREVIOUS := 2_pdn
+3_gplace_PREVIOUS    := 2_scan_swap
+3_scan_PREVIOUS      := 3_gplace
+3_place_PREVIOUS     := 3_scan
+
+PNR_STAGES := 2_floorplan 2_pdn 2_scan_swap 3_gplace 3_scan 3_place
+
+2_floorplan_INPUTS := $(SYNTH_NETLIST) flow/scan_cells.tcl
+2_scan_swap_INPUTS := flow/scan_cells.tcl
+$(foreach stage,$(PNR_STAGES),$(eval $(stage)_INPUTS += $($(stage)_SCRIPT) flow/load.tcl flow/kit_files.tcl $(KIT)/kit.manifest \
+  $(SDC_FILE) $(wildcard constraints/*) $(if $($(stage)_PREVIOUS),$(PNR_DIR)/$($(stage)_PREVIOUS).odb)))
+
+# A stage runs again only when the content of its inputs or settings changes: its sum file is
+# rewritten only then.
+$(foreach stage,$(PNR_STAGES),$(eval $(PNR_DIR)/$(stage).sum: $($(stage)_INPUTS)))
+$(PNR_DIR)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@{ $(foreach setting,$(COMMON_SETTINGS) $($*_SETTINGS),echo '$(setting)=$($(setting))';) \
+	   sha256sum $($*_INPUTS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: floorplan place FORCE
+floorplan: $(PNR_DIR)/2_scan_swap.odb
+place: $(PNR_DIR)/3_place.odb
+FORCE:
