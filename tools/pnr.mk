@@ -1,0 +1,39 @@
+# Layout stages in laypnr, pictures and floorplan checks in OpenROAD
+
+PNR_TOOL := laypnr
+PNR_DIR  ?= $(BUILD)/pnr
+
+$(PNR_DIR)/%.odb: $(PNR_DIR)/%.sum
+	STAGE_INPUT=$(if $($*_PREVIOUS),$(PNR_DIR)/$($*_PREVIOUS).odb,netlist) \
+	/usr/bin/time -f '$*: %e s, %M kB' -o $(PNR_DIR)/$*.time \
+	$(PNR_TOOL) -exit -no_splash -threads $(THREADS) -log $(PNR_DIR)/$*.log $($*_SCRIPT)
+	@cat $(PNR_DIR)/$*.time
+
+# floorplan and scan targets of the placed layout
+CHECK_STAGE ?= 3_place
+FLOORPLAN_CHECK = openroad -exit -no_splash flow/check_floorplan.tcl
+
+.PHONY: check-floorplan check-floorplan-cases picture
+check-floorplan: $(PNR_DIR)/$(CHECK_STAGE).odb $(PNR_DIR)/2_scan_swap.odb
+	CHECK_DEF=$(PNR_DIR)/$(CHECK_STAGE).def CHECK_FLOORPLAN_DEF=$(PNR_DIR)/2_scan_swap.def $(FLOORPLAN_CHECK)
+
+# The check must refuse a copy of the layout with enq_valid moved to the east edge.
+check-floorplan-cases: $(PNR_DIR)/$(CHECK_STAGE).odb $(PNR_DIR)/2_scan_swap.odb
+	mkdir -p $(PNR_DIR)/cases
+	CASE_INPUT_DEF=$(PNR_DIR)/$(CHECK_STAGE).def CASE_OUTPUT_DEF=$(PNR_DIR)/cases/pin_moved.def \
+	    openroad -exit -no_splash tests/cases/floorplan_pin_moved.tcl > $(PNR_DIR)/cases/pin_moved.log 2>&1
+	@if CHECK_DEF=$(PNR_DIR)/cases/pin_moved.def CHECK_FLOORPLAN_DEF=$(PNR_DIR)/2_scan_swap.def \
+	    $(FLOORPLAN_CHECK) > $(PNR_DIR)/cases/check.log 2>&1; then \
+	    echo "check-floorplan-cases: the check passed a layout with enq_valid on the east edge"; exit 1; fi
+	@grep "FAIL: pins on their interface's edge .*enq_valid .*not on the west edge" $(PNR_DIR)/cases/check.log || \
+	    { echo "check-floorplan-cases: the check failed, but not on the moved pin"; tail $(PNR_DIR)/cases/check.log; exit 1; }
+	@echo "check-floorplan-cases: passed, the moved pin was refused"
+
+# The view draws no cell at 800 pixels across, so the picture is drawn larger and scaled down.
+PICTURE_STAGE ?= 3_place
+picture: $(PNR_DIR)/$(PICTURE_STAGE).odb
+	mkdir -p $(PNR_DIR)/gui && chmod 700 $(PNR_DIR)/gui
+	PICTURE_DEF=$(PNR_DIR)/$(PICTURE_STAGE).def PICTURE_FILE=$(PNR_DIR)/$(PICTURE_STAGE).png PICTURE_WIDTH=2400 \
+	    QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(PNR_DIR)/gui) \
+	    openroad -gui -no_splash flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1
+	convert $(PNR_DIR)/$(PICTURE_STAGE).png -resize 800x -colors 64 doc/layout.png
