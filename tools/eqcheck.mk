@@ -3,15 +3,16 @@
 EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
 EQCHECK_NAME ?= eqcheck
 EQCHECK_BUDGET ?= 3600
-EQCHECK_LIBS = $(realpath $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_*.lib*) \
+EQCHECK_LIBS = $(realpath $(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_*VT_SS_nldm_*)) \
     $(KIT)/lib/NLDM/fakeram7_128x64.lib $(KIT)/lib/NLDM/fakeregfile_128x64.lib)
 
 .PHONY: eqcheck eqcheck-fault
 
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real synthesis folder
 # with its inputs in a folder below, and the stages of synthesis as hints. The scan outputs are compared
-# nowhere: the reference drops them, and the netlist's copy turns them into wires.
-eqcheck: $(EQCHECK_NETLIST) $(RTL_FILES)
+# nowhere: the reference drops them, and the netlist's copy turns them into wires. This file is read before
+# synth.mk, so its variables are used in recipes alone.
+eqcheck: synth
 	rm -rf $(SYNTH_DIR)/$(EQCHECK_NAME)
 	mkdir -p $(SYNTH_DIR)/$(EQCHECK_NAME)
 	gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQCHECK_LIBS)) -G ENGINES=$(ENGINES) $(addprefix -I ,$(RTL_INC)) \
@@ -29,7 +30,7 @@ eqcheck: $(EQCHECK_NETLIST) $(RTL_FILES)
 	    [ $$status -eq 0 ] || { tail -20 $(EQCHECK_NAME)/result.txt; echo "eqcheck: exit $$status, not proved"; exit 1; }
 
 # The check must refuse a netlist with one inverter turned into a buffer, as tests/cases/eqcheck_fault.pl does.
-eqcheck-fault: $(SYNTH_NETLIST)
+eqcheck-fault: synth
 	mkdir -p $(SYNTH_DIR)/fault
 	perl tests/cases/eqcheck_fault.pl $(SYNTH_NETLIST) > $(SYNTH_DIR)/fault/$(TOP).v
 	if $(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(SYNTH_DIR)/fault/$(TOP).v EQCHECK_NAME=eqcheck_fault; then \
