@@ -70,10 +70,14 @@ module sfq_cfg_sync #(
   end
 
   // fabric answer
-  logic ack_sync;
-  logic ack_late;
-  logic waiting;
-  logic answer_arrived;
+  logic        ack_sync;
+  logic        ack_late;
+  logic        waiting;
+  logic        answer_seen;
+  logic        answer_arrived;
+  logic        access_dropped;
+  logic        fab_error_q;
+  logic [31:0] fab_rdata_q;
 
   sfq_sync u_ack_sync (
     .clk   (fab_clk),
@@ -92,36 +96,33 @@ module sfq_cfg_sync #(
     end
   end
 
+  assign answer_seen    = waiting && ack_sync == req_toggle;
   assign answer_arrived = waiting && fab_half_rst_n && ack_late == req_toggle;
+  assign access_dropped = waiting && !fab_half_rst_n;
 
   // Waiting is kept on the fabric reset alone, so a core reset still ends the access, with ERROR.
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_n) begin
       waiting <= 1'b0;
-    end else if (fab_req && fab_half_rst_n) begin
+    end else if (fab_req) begin
       waiting <= 1'b1;
-    end else if (!fab_half_rst_n || answer_arrived) begin
+    end else if (answer_arrived || access_dropped) begin
       waiting <= 1'b0;
     end
   end
 
+  // The answer is copied as soon as the toggle is through its synchronizer, and handed over one edge later.
   always_ff @(posedge fab_clk) begin
-    if (!fab_rst_n) begin
-      fab_ack <= 1'b0;
-    end else begin
-      fab_ack <= answer_arrived || (!fab_half_rst_n && (waiting || fab_req));
+    if (answer_seen) begin
+      fab_error_q <= answer_error;
+      fab_rdata_q <= answer_rdata;
     end
   end
 
-  always_ff @(posedge fab_clk) begin
-    if (answer_arrived) begin
-      fab_error <= answer_error;
-      fab_rdata <= answer_rdata;
-    end else if (!fab_half_rst_n) begin
-      fab_error <= 1'b1;
-      fab_rdata <= '0;
-    end
-  end
+  // The acknowledge is combinational, so an access in flight ends by the third fabric edge after a core reset asserts.
+  assign fab_ack   = answer_arrived || access_dropped;
+  assign fab_error = access_dropped || fab_error_q;
+  assign fab_rdata = fab_rdata_q;
 
   // core busy, seen from the fabric
   sfq_sync #(
