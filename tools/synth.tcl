@@ -32,6 +32,10 @@ set_thread_count $::env(THREADS)
 set ::SIGNOFF_MODE func
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
+# The port budgets count from the registers' mean clock arrival, while gatesyn charges the depth of its
+# estimated tree to every port on a real clock. A latency of 0 on both clocks times the ports from the registers.
+set_clock_latency 0 [all_clocks]
+
 synthesize -stages [file join $out stages]
 
 # netlist and reports
