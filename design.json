@@ -19,25 +19,58 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "fab_clk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "core_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "fab_rst_n", "active": "low", "sync": false}
+    {
+      "port": "fab_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "tb_sfq_slice",
-    "files": ["tb/sfq_ref_model.sv", "tb/tb_sfq_slice.sv"],
+    "files": [
+      "tb/sfq_ref_model.sv",
+      "tb/sfq_port_checks.sv",
+      "tb/tb_sfq_slice.sv"
+    ],
     "inc": [],
     "data": [],
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/sfq_ref_model.sv",
-  "macros": ["fakeram7_128x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/sfq_slice.sdc"]},
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/sfq_slice.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -431,7 +431,10 @@ the other domain time to see it, and at least eight ``core_clk`` edges.
    * - ``fab_rst_n`` alone
      - The AHB slave and the crossing are reset. The engines go on
        scheduling, and a core register write that has started finishes.
-       ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0 during the reset.
+       ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0 during the reset. From the
+       pin's release until the slave's synchronized reset follows, two
+       ``fab_clk`` edges later, ``ahb_hreadyout`` is 0, so a transfer in the
+       first cycle after the reset waits and is then served.
    * - Both
      - Everything above.
 
