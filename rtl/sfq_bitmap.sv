@@ -163,6 +163,10 @@ module sfq_bitmap (
   end
 
   // a bucket is never set and cleared in one cycle
-  assert property (@(posedge clk) disable iff (!rst_n) !(set_valid && clear_valid && set_bucket == cur));
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(set_valid && clear_valid && set_bucket == cur));
+    end
+  end
 
 endmodule
