@@ -41,8 +41,10 @@ set sites [expr {round($core_width / $site_width)}]
 set rows [expr {2 * round($core_width * $::env(CORE_ASPECT_RATIO) / $row_height / 2)}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
-set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
+# The side margins are wider than the top and bottom ones, so that the die keeps the core's aspect.
 set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
+set margin_x [expr {(($core_height + 2 * $margin_y) / $::env(CORE_ASPECT_RATIO) - $core_width) / 2}]
+set margin_x [expr {max(ceil($::env(CORE_MARGIN) / $site_width), round($margin_x / $site_width)) * $site_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site $::env(PLACE_SITE) \
@@ -87,13 +89,37 @@ proc engine_macro {engine path master} {
 # tag and queue-state logic, then the heads and tails face each other across the bucket lists.
 # Pins are on the west edge, so the western macro of a pair is mirrored to face east.
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
-set channel $::env(MACRO_PLACE_CHANNEL)
 set ram_width [um [[[ord::get_db] findMaster fakeram7_128x64] getWidth]]
 set regfile_width [um [[[ord::get_db] findMaster fakeregfile_128x64] getWidth]]
-set row_width [expr {2 * $ram_width + 2 * $regfile_width + 2 * $channel + 2 * $halo_x}]
-if {2 * $row_width > $core_width} {
-  error [format "two macro rows of %.1f um do not fit the core width of %.1f um" $row_width $core_width]
+
+# The channel of a pair must hold five hold buffers on each of both macros' inputs.
+set buffer [[ord::get_db] findMaster $::env(HOLD_BUF_CELL)]
+set buffer_area [expr {[um [$buffer getWidth]] * [um [$buffer getHeight]]}]
+set least_channel 0
+foreach master {fakeram7_128x64 fakeregfile_128x64} {
+  set height [um [[[ord::get_db] findMaster $master] getHeight]]
+  set inputs 0
+  foreach term [[[ord::get_db] findMaster $master] getMTerms] {
+    if {[$term getSigType] eq "SIGNAL" && [$term getIoType] eq "INPUT"} {
+      incr inputs
+    }
+  }
+  set need [expr {10 * $inputs * $buffer_area / $height + 2 * $halo_x}]
+  set least_channel [expr {max($least_channel, $need)}]
+  puts [format "floorplan: %s pairs need %.1f um of channel for five hold buffers on each of %d inputs" \
+    $master $need [expr {2 * $inputs}]]
 }
+
+# Fewer engines make a narrower die, where the channels shrink so that two rows still fit.
+set fixed_width [expr {2 * $ram_width + 2 * $regfile_width + 2 * $halo_x}]
+set fitting [expr {($core_width / 2 - $halo_x - $fixed_width) / 2}]
+set channel [expr {min($::env(MACRO_PLACE_CHANNEL), floor($fitting / $site_width) * $site_width)}]
+if {$channel < $least_channel} {
+  error [format "channels of %.1f um fit the core width of %.1f um, %.1f um needed" $channel $core_width $least_channel]
+}
+set row_width [expr {$fixed_width + 2 * $channel}]
+puts [format "floorplan: macro rows of %.1f um with channels of %.1f um" $row_width $channel]
+
 set core [$block getCoreArea]
 set core_x0 [um [$core xMin]]
 set core_y0 [um [$core yMin]]
@@ -116,22 +142,6 @@ for {set engine 0} {$engine < $engines} {incr engine} {
     $inst setPlacementStatus FIRM
     set x [expr {$x + $width + $gap}]
   }
-}
-
-# Hold buffers at the macro inputs stand in the channel that a pair faces into.
-set buffer [[ord::get_db] findMaster $::env(HOLD_BUF_CELL)]
-set buffer_area [expr {[um [$buffer getWidth]] * [um [$buffer getHeight]]}]
-foreach master {fakeram7_128x64 fakeregfile_128x64} {
-  set height [um [[[ord::get_db] findMaster $master] getHeight]]
-  set inputs 0
-  foreach term [[[ord::get_db] findMaster $master] getMTerms] {
-    if {[$term getSigType] eq "SIGNAL" && [$term getIoType] eq "INPUT"} {
-      incr inputs
-    }
-  }
-  puts [format "floorplan: %s pair channel %.1f um2, five hold buffers on each of %d inputs %.1f um2" \
-    $master [expr {($channel - 2 * $halo_x) * $height}] [expr {2 * $inputs}] \
-    [expr {10 * $inputs * $buffer_area}]]
 }
 
 # pins by interface

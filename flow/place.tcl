@@ -44,9 +44,9 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / $dbu2}]
-puts [format "place: setup WNS %.1f ps, TNS %.1f ps at slow; worst hold %.1f ps at fast" \
-  [worst_negative_slack -max -corner slow] [total_negative_slack -max -corner slow] \
-  [worst_slack -min -corner fast]]
+puts [format "place: setup worst slack %.1f ps, WNS %.1f ps, TNS %.1f ps at slow; worst hold %.1f ps at fast" \
+  [worst_slack -max -corner slow] [worst_negative_slack -max -corner slow] \
+  [total_negative_slack -max -corner slow] [worst_slack -min -corner fast]]
 puts [format "place: utilization %.1f%%, %d cells, %.1f%% of them SLVT" \
   [expr {100 * $area / $core_area}] $cells [expr {100.0 * $fast_cells / $cells}]]
 
