@@ -9,6 +9,13 @@ $(PNR_DIR)/%.odb: $(PNR_DIR)/%.sum
 	$(PNR_TOOL) -exit -no_splash -threads $(THREADS) -log $(PNR_DIR)/$*.log $($*_SCRIPT)
 	@cat $(PNR_DIR)/$*.time
 
+# congestion and the tightest registers after placement
+REPORT_SLACK_PS ?= 50
+place: $(PNR_DIR)/3_place.report
+$(PNR_DIR)/3_place.report: $(PNR_DIR)/3_place.odb tools/pnr_report.tcl
+	STAGE_INPUT=$< REPORT_SLACK_PS=$(REPORT_SLACK_PS) \
+	$(PNR_TOOL) -exit -no_splash -threads $(THREADS) -log $@ tools/pnr_report.tcl
+
 # floorplan and scan targets of the placed layout
 CHECK_STAGE ?= 3_place
 FLOORPLAN_CHECK = openroad -exit -no_splash flow/check_floorplan.tcl
