@@ -1,2 +1,5 @@
 run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 bitmap_trial,585066d,synth-unit,16,0,,,,1028.3,7908,sfq_bitmap alone at 909 ps SS LVT+RVT; two-stage search; speed build reaches 606 ps
+place_first,adb7e8e,3_place,16.0,0,11.7,,,20580,95380,first full netlist (90220 synthesized cells) placed and repaired at 909 ps SS with FF hold; ideal clocks; 7.3% SLVT
+place_two_engines,0c89bee,3_place,36.8,0,14.5,,,10498,48740,ENGINES=2 trial; channels fitted to the core and side margins by aspect (die 1.4995:1)
+place_margins,0c89bee,3_place,35.0,0,10.5,0,,20872,97489,92009 synthesized cells; make place 82 s and 1.5 GB; no routing hot spot over 100%; 5.7% SLVT
