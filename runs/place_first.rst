@@ -26,7 +26,7 @@ mostly by moving cells to SLVT::
 
 The worst setup path (slack +16.0 ps) ran from the dequeue unit's current
 bucket through the bitmap's group decode to ``u_bitmap.upper_first_q``, 20 gates
-deep. The hold buffers went to the macros' address pins, which need 58 ps of hold.
+deep in cells. The hold buffers went to the macros' address pins, which need 58 ps of hold.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +44,7 @@ deep. The hold buffers went to the macros' address pins, which need 58 ps of hol
      - not repaired
      - +11.7 ps
    * - Standard cells
-     - 93,973
+     - not counted
      - 95,380
 
 Clocks were ideal, and parasitics were estimated from placement, so the clock
