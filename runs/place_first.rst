@@ -25,8 +25,9 @@ mostly by moving cells to SLVT::
     place: utilization 64.6%, 95380 cells, 7.3% of them SLVT
 
 The worst setup path (slack +16.0 ps) ran from the dequeue unit's current
-bucket through the bitmap's group decode to ``u_bitmap.upper_first_q``, 20 gates
-deep in cells. The hold buffers went to the macros' address pins, which need 58 ps of hold.
+bucket through the bitmap's group decode to ``u_bitmap.upper_first_q``, through
+20 cells. The hold buffers went to the macros' address pins, which need 58 ps of
+hold.
 
 .. list-table::
    :header-rows: 1
