@@ -17,11 +17,9 @@ on every macro input need 4.5 um (banks) and 5.1 um (heads and tails).
 Global placement, timing-driven, ended at an overflow of 0.0995 with a worst
 slack of -140 ps by its own estimate. After the scan stitching, repair found
 3,450 endpoints that missed setup at the slow corner and closed all of them,
-mostly by moving cells to SLVT::
+mostly by moving about 14,900 cells to a faster threshold voltage, and put 49
+hold buffers in::
 
-    [INFO RSZ-0094] Found 3450 endpoints with setup violations.
-    [INFO RSZ-0051] Resized 17270 instances: 719 up, 0 up match, 1682 down, 14869 VT
-    [INFO RSZ-0032] Inserted 49 hold buffers.
     place: utilization 64.6%, 95380 cells, 7.3% of them SLVT
 
 The worst setup path (slack +16.0 ps) ran from the dequeue unit's current

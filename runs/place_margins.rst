@@ -10,7 +10,10 @@ reports congestion. The core is 219.7 x 146.3 um at 63.04%, the die
 
     place: setup worst slack 35.0 ps, WNS 0.0 ps, TNS 0.0 ps at slow; worst hold 10.5 ps at fast
     place: utilization 64.9%, 97489 cells, 5.7% of them SLVT
-    [INFO GRT-9041] The design will route. ... 0% of the die asks for over 100%
+
+The congestion estimate found no part of the die that asks for more than 100%
+of the routing that detailed routing fills with ease; the tightest 2 um window
+asks for 131%.
 
 The registers within 50 ps of missing setup are the RTL's deepest paths: the
 dequeue unit's ``fill_1_time`` from ``move_history`` (23 to 28 gates, 690 ps of
