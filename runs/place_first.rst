@@ -17,7 +17,7 @@ on every macro input need 4.5 um (banks) and 5.1 um (heads and tails).
 Global placement, timing-driven, ended at an overflow of 0.0995 with a worst
 slack of -140 ps by its own estimate. After the scan stitching, repair found
 3,450 endpoints that missed setup at the slow corner and closed all of them,
-mostly by moving about 14,900 cells to a faster threshold voltage, and put 49
+mostly by changing the threshold voltage of about 14,900 cells, and put 49
 hold buffers in::
 
     place: utilization 64.6%, 95380 cells, 7.3% of them SLVT
