@@ -47,18 +47,27 @@ report_estimate -path_count 4 > [file join $out estimate.txt]
 report_checks -path_count 20 > [file join $out paths.txt]
 report_self_check > [file join $out self_check.txt]
 
-# summary: all cells, standard cells without the macros, area and worst setup slack
+# summary: all cells, standard cells without the macros, area, and the worst setup slack by the layout
+# estimate and by ideal clocks with wires by fan-out
 set cells [get_cells *]
 set macros [lsearch -all -inline -exact [lmap cell $cells { get_property $cell is_macro }] 1]
 set area 0.0
 foreach cell $cells {
     set area [expr {$area + [get_property $cell area]}]
 }
+set channel [open [file join $out estimate.txt] r]
+set estimate [read $channel]
+close $channel
+set estimated_slack 1e30
+foreach {match slack} [regexp -all -inline -- {slack (-?[0-9.]+)} $estimate] {
+    set estimated_slack [expr {min($estimated_slack, $slack)}]
+}
 set summary [list \
     cells [llength $cells] \
     macros [llength $macros] \
     standard_cells [expr {[llength $cells] - [llength $macros]}] \
     area_um2 [format %.1f $area] \
+    estimated_setup_slack_ps [format %.1f $estimated_slack] \
     worst_setup_slack_ps [format %.1f [worst_slack -max]] \
     total_negative_slack_ps [format %.1f [total_negative_slack -max]]]
 set channel [open [file join $out summary.txt] w]
