@@ -17,6 +17,37 @@ sdc = ["constraints/sfq_slice.sdc"]
 name = "shift"
 sdc = ["constraints/sfq_slice.sdc"]
 
+# Ports: the drivers and loads that the constraints set. The shift-mode budgets repeat the locked function-mode ones,
+# because the constraints keep the same port delays in both modes.
+[[timing.port]]
+name = "enq_*"
+modes = ["shift"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = "crd_*"
+modes = ["shift"]
+input_ns = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+
+[[timing.port]]
+name = "dec_*"
+modes = ["shift"]
+input_ns = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 # macros of the release-applied kit
 [[macro]]
 name = "fakeram7_128x64"
@@ -36,3 +67,4 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
