@@ -1,6 +1,6 @@
 // Williwaw-SFQ slice: dispatcher, engines, AHB-Lite slave with its crossing, and the reset synchronizers
 module sfq_slice #(
-  parameter int ENGINES = 4
+  parameter int ENGINES = 3
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

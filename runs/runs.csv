@@ -6,3 +6,5 @@ place_margins,0c89bee,3_place,35.0,0,10.5,0,,20872,97489,92009 synthesized cells
 synth_e2,5d1f48e,synth,-30.0,,,,,9295.8,45172,ENGINES=2 at 909 ps SS LVT+RVT; slack by the layout estimate; 8 macros; 45164 standard cells
 synth_e3,5d1f48e,synth,-31.0,,,,,14007.7,69966,ENGINES=3 at 909 ps SS LVT+RVT; slack by the layout estimate; 12 macros; 69954 standard cells
 synth_e4,5d1f48e,synth,-97.2,,,,,18538.4,92009,ENGINES=4 at 909 ps SS LVT+RVT; slack by the layout estimate; 16 macros; 91993 standard cells; proved equal to the RTL
+engine_count_e3,5d1f48e,3_place,41.6,0,10.4,,,15818,74477,ENGINES=3 placed; 3576 taps not counted; chosen as nearest 80000
+engine_count_e4,5d1f48e,3_place,35.0,0,10.5,,,20872,97557,ENGINES=4 placed; 4512 taps not counted
