@@ -6,7 +6,8 @@ The slice ``sfq_slice`` holds ``ENGINES`` start-time fair queuing engines
 behind one dispatcher, and each engine schedules the 256 subscriber-group
 queues of one 100GbE access port over a circular calendar of 1,024 buckets.
 The traffic manager carries eight slices. The block is closed flat, as one
-level, on ASAP7 at 1.1 GHz, with 16 SRAM macros at four engines.
+level, on ASAP7 at 1.1 GHz. It was planned at four engines and 16 SRAM
+macros; the size rule below sets three engines and 12 macros.
 
 What the neighbours see (ports, link contract, register map, outcomes and
 resets) is specified in the interface document (Williwaw-SFQ slice interface).
@@ -59,12 +60,13 @@ Units
 Engine count
 ^^^^^^^^^^^^
 
-``ENGINES`` is 4 by default and may be set from 2 to 4. Five engines would need
+``ENGINES`` is 3 and may be set from 2 to 4. Five engines would need
 1.25 transfers a cycle on links that carry one, because each engine takes an
 enqueue and issues a decision every 4 cycles, so five are never used. The
 count is the one whose instance count after placement and repair (standard
 cells, leaving out fill, taps and decap) comes nearest 80,000. The trial
-synthesis record in runs/ gives the counts and the choice. The engine field of
+engine count record in runs/ gives the counts: 74,477 placed standard cells
+at three engines and 97,557 at four, so three is the count. The engine field of
 the links stays 3 bits wide at every count.
 
 Memories
