@@ -1,4 +1,4 @@
-# Threshold voltage share of a layout
+# Threshold voltage share and utilization of a layout
 
 OWN_DIR       ?= $(BUILD)/own
 LAYOUT_STAGE  ?= $(if $(wildcard $(PNR_DIR)/6_final.def),6_final,3_place)
@@ -9,7 +9,7 @@ SLVT_CASE     := 28.1
 # Every stage writes its DEF with its database.
 $(PNR_DIR)/%.def: $(PNR_DIR)/%.odb ;
 
-.PHONY: check-vt check-vt-cases
+.PHONY: check-vt check-vt-cases check-outline check-outline-cases
 
 check-vt: $(LAYOUT_DEF)
 	tclsh flow/check_vt.tcl $< $(SLVT_LIMIT)
@@ -24,3 +24,26 @@ check-vt-cases: $(LAYOUT_DEF)
 	@grep "FAIL: SLVT" $(OWN_DIR)/cases/vt_heavy.log || \
 	    { echo "check-vt-cases: the check failed, but not on the SLVT share"; cat $(OWN_DIR)/cases/vt_heavy.log; exit 1; }
 	@echo "check-vt-cases: passed, the layout past the limit was refused"
+
+# The floorplan check already measures the die and core against the 1.5:1 outline, so its two verdicts
+# are taken as they stand, and the utilization of the layout is added.
+outline_verdicts = CHECK_DEF=$(1) CHECK_FLOORPLAN_DEF=$(PNR_DIR)/2_scan_swap.def $(FLOORPLAN_CHECK) \
+    > $(2) 2>&1; grep -E '^(PASS|FAIL): (die|core) ' $(2); \
+    [ $$(grep -cE '^PASS: (die|core) ' $(2)) -eq 2 ]
+
+check-outline: $(LAYOUT_DEF) $(PNR_DIR)/2_scan_swap.def
+	@mkdir -p $(OWN_DIR)
+	@$(call outline_verdicts,$<,$(OWN_DIR)/outline_floorplan.log); outline=$$?; \
+	  CHECK_DEF=$< openroad -exit -no_splash flow/check_outline.tcl > $(OWN_DIR)/outline.log 2>&1; measured=$$?; \
+	  grep -v '^\[' $(OWN_DIR)/outline.log; \
+	  if [ $$outline -eq 0 ] && [ $$measured -eq 0 ]; then echo "PASS: outline"; else echo "FAIL: outline"; exit 1; fi
+
+# The outline must be refused on a copy of the layout with the die taller than wide.
+check-outline-cases: $(LAYOUT_DEF) $(PNR_DIR)/2_scan_swap.def
+	@mkdir -p $(OWN_DIR)/cases
+	python3 tests/cases/outline_tall_die.py $< $(OWN_DIR)/cases/tall_die.def
+	@if $(call outline_verdicts,$(OWN_DIR)/cases/tall_die.def,$(OWN_DIR)/cases/tall_die.log); then \
+	    echo "check-outline-cases: the outline of a die taller than wide passed"; exit 1; fi
+	@grep -q '^FAIL: die ' $(OWN_DIR)/cases/tall_die.log || \
+	    { echo "check-outline-cases: the check failed, but not on the die"; exit 1; }
+	@echo "check-outline-cases: passed, the tall die was refused"
