@@ -1,6 +1,6 @@
 // Non-empty bitmap of the 1,024 calendar buckets, with the circular search for the next bucket after the current one.
 // The bits sit in 32 clock-gated groups of 32, and a group is clocked only when a set or clear targets it, or in reset and the sweep, which clear it.
-// The search runs in two stages: the first sums up each group and the halves of cur's own group above and below cur, the second takes the first group after cur's, with wrap-around, and registers the candidate with its distance from cur.
+// The search runs in two stages: the first sums up each group and the halves of cur's own group above and below cur, the second takes the first group after cur's, with wrap-around, and registers the candidate.
 // A candidate thus reflects the bitmap and cur of two cycles before, and the pointer is decoded per group and per lane, so no net of the search fans out to all 1,024 bits.
 module sfq_bitmap (
   input  logic       clk,
@@ -14,8 +14,7 @@ module sfq_bitmap (
   input  logic [9:0] look_bucket,
   output logic       look_set,
   output logic       cand_valid,
-  output logic [9:0] cand,
-  output logic [9:0] cand_distance
+  output logic [9:0] cand
 );
 
   function automatic logic [4:0] lowest_set(input logic [31:0] word);
@@ -112,7 +111,7 @@ module sfq_bitmap (
   logic [4:0]       upper_first_q;
   logic             lower_any_q;
   logic [4:0]       lower_first_q;
-  logic [9:0]       cur_q;
+  logic [4:0]       cur_group_q;
 
   always_ff @(posedge clk) begin
     group_any_q   <= group_any;
@@ -121,7 +120,7 @@ module sfq_bitmap (
     group_first_q <= group_first;
     upper_first_q <= lowest_set(upper_word);
     lower_first_q <= lowest_set(lower_word);
-    cur_q         <= cur;
+    cur_group_q   <= cur[9:5];
   end
 
   // second stage: first group after the current one, with wrap-around
@@ -135,15 +134,15 @@ module sfq_bitmap (
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      group_above_q[i] = 5'(i) > cur_q[9:5];
-      group_below_q[i] = 5'(i) < cur_q[9:5];
+      group_above_q[i] = 5'(i) > cur_group_q;
+      group_below_q[i] = 5'(i) < cur_group_q;
     end
     after_groups  = group_any_q & group_above_q;
     before_groups = group_any_q & group_below_q;
     next_valid    = upper_any_q || (|after_groups) || (|before_groups) || lower_any_q;
     pick          = '0;
     if (upper_any_q) begin
-      next_cand = {cur_q[9:5], upper_first_q};
+      next_cand = {cur_group_q, upper_first_q};
     end else if (|after_groups) begin
       pick      = lowest_set(after_groups);
       next_cand = {pick, group_first_q[pick]};
@@ -151,15 +150,14 @@ module sfq_bitmap (
       pick      = lowest_set(before_groups);
       next_cand = {pick, group_first_q[pick]};
     end else begin
-      next_cand = {cur_q[9:5], lower_first_q};
+      next_cand = {cur_group_q, lower_first_q};
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) cand_valid <= 1'b0;
     else cand_valid <= next_valid;
-    cand          <= next_cand;
-    cand_distance <= next_cand - cur_q;
+    cand <= next_cand;
   end
 
   // a bucket is never set and cleared in one cycle

@@ -16,7 +16,8 @@ module sfq_blist (
   input  logic       cur_nonempty,
   input  logic       cand_valid,
   input  logic [9:0] cand,
-  input  logic [2:0] move_history,
+  input  logic [9:0] cand_distance,
+  input  logic [1:0] move_history,
   input  logic [9:0] move_distance,
 
   output logic [9:0] look_bucket,
@@ -75,38 +76,45 @@ module sfq_blist (
     .gated_clk   (tail_clk)
   );
 
-  // A pop can meet the list write only if no pop moved in k + 4, so its view needs the moves of k + 2 and k + 3 alone, known a cycle early.
+  // The list write's distance is prepared in k + 4 for both cases of that cycle: no move, or a move, which can only go to the candidate.
+  // A pop in k + 5 meets the list write only when no pop moved in k + 4, so it takes the first case straight from its register.
   logic       early_behind;
   logic [9:0] early_distance;
+  logic       moved_behind;
+  logic [9:0] moved_distance;
+  logic       moved_to_cur;
+  logic [9:0] moved_distance_q;
 
-  assign {early_behind, early_distance} = {1'b0, tag_distance} - {1'b0, move_history[1:0] != 2'b00 ? move_distance : 10'd0};
+  assign {early_behind, early_distance} = {1'b0, tag_distance} - {1'b0, move_history != 2'b00 ? move_distance : 10'd0};
+  assign {moved_behind, moved_distance} = {1'b0, tag_distance} - {1'b0, cand_distance};
 
   always_ff @(posedge tail_clk) begin
-    own_tail        <= lane(tails_rdata, tag_bucket[2:0]);
-    cur_side_lane   <= cur_side[2:0];
-    choose_to_cur   <= early_behind || early_distance == '0;
-    choose_distance <= early_distance;
+    own_tail         <= lane(tails_rdata, tag_bucket[2:0]);
+    cur_side_lane    <= cur_side[2:0];
+    choose_to_cur    <= early_behind || early_distance == '0;
+    choose_distance  <= early_distance;
+    moved_to_cur     <= moved_behind || moved_distance == '0;
+    moved_distance_q <= moved_distance;
   end
 
   assign cur_tail    = lane(tails_rdata, cur_side_lane);
   assign choose_fill = !(choose_to_cur ? cur_nonempty : look_set);
 
   // list write, k + 5
-  logic       behind;
   logic       nonempty;
   logic [7:0] tail;
   logic       link_write;
   logic [7:0] lane_mask;
 
-  assign {behind, append_distance} = {1'b0, tag_distance} - {1'b0, move_history != 3'b000 ? move_distance : 10'd0};
-  assign append_to_cur = behind || append_distance == '0;
-  assign append_bucket = append_to_cur ? cur : tag_bucket;
-  assign nonempty      = append_to_cur ? cur_nonempty : look_set;
-  assign tail          = append_to_cur ? cur_tail : own_tail;
-  assign append_fill   = !nonempty;
-  assign append_queue  = tag_queue;
-  assign link_write    = append_valid && nonempty;
-  assign lane_mask     = 8'h01 << append_bucket[2:0];
+  assign append_to_cur   = move_history[0] ? moved_to_cur : choose_to_cur;
+  assign append_distance = move_history[0] ? moved_distance_q : choose_distance;
+  assign append_bucket   = append_to_cur ? cur : tag_bucket;
+  assign nonempty        = append_to_cur ? cur_nonempty : look_set;
+  assign tail            = append_to_cur ? cur_tail : own_tail;
+  assign append_fill     = !nonempty;
+  assign append_queue    = tag_queue;
+  assign link_write      = append_valid && nonempty;
+  assign lane_mask       = 8'h01 << append_bucket[2:0];
 
   logic [63:0] write_mask;
   logic [63:0] heads_rdata;
@@ -186,9 +194,10 @@ module sfq_blist (
   assign link_valid   = link_set[link_queue] || link_forward;
   assign link_next    = link_forward ? tag_queue : successor[link_queue];
 
+  // a move in k + 4 went to the candidate of that cycle
   always_ff @(posedge clk) begin
-    if (rst_n && append_valid && !move_history[0]) begin
-      assert (choose_to_cur == append_to_cur && choose_distance == append_distance);
+    if (rst_n && append_valid && move_history[0]) begin
+      assert (move_distance == tag_distance - moved_distance_q);
     end
   end
 

@@ -1,7 +1,7 @@
 // Pop side of one engine: the choice between staying on the current bucket and moving on, virtual time, the current bucket's head, and the decision.
 // A pop strobe in cycle p makes the choice, the head is taken in p + 1 (from the heads macro after a move), and in p + 2 its link is read and the pop commits, so the successor becomes the head or the bucket is marked empty. The decision leaves in p + 3.
 // A move takes the nearest of the registered candidate and the buckets filled in this cycle or the two before, which the search has not yet seen.
-// Virtual time and cur advance together by the target's distance, and a move across an epoch boundary shifts the tag unit's age vectors.
+// Virtual time and cur advance together by the target's distance.
 module sfq_dequeue (
   input  logic        clk,
   input  logic        rst_n,
@@ -12,8 +12,8 @@ module sfq_dequeue (
 
   input  logic        cand_valid,
   input  logic [9:0]  cand,
-  input  logic [9:0]  cand_distance,
   input  logic [7:0]  cand_head,
+  output logic [9:0]  cand_distance,
 
   input  logic        append_valid,
   input  logic [7:0]  append_queue,
@@ -36,8 +36,7 @@ module sfq_dequeue (
   output logic [23:0] virtual_time,
   output logic [9:0]  cur,
   output logic        cur_nonempty,
-  output logic        epoch_shift,
-  output logic [2:0]  move_history,
+  output logic [1:0]  move_history,
   output logic [9:0]  move_distance,
   output logic        bitmap_clear,
   output logic        backlog_clear,
@@ -149,6 +148,7 @@ module sfq_dequeue (
   logic [23:0] target_time;
   logic        move;
 
+  assign cand_distance   = cand - cur;
   assign stay            = cur_nonempty || (append_valid && choose_to_cur);
   assign stay_head       = cur_nonempty ? cur_head : append_queue;
   assign take_fresh      = fresh_valid && (!cand_valid || fresh_distance < cand_distance);
@@ -157,7 +157,6 @@ module sfq_dequeue (
   assign time_at_cand    = virtual_time + (24'(cand_distance) << granularity);
   assign target_time     = take_fresh ? fresh_time : time_at_cand;
   assign move            = pop && !stay;
-  assign epoch_shift     = move && target_time[23:22] != virtual_time[23:22];
 
   // head, cycle p + 1
   logic       head_valid;
@@ -214,7 +213,7 @@ module sfq_dequeue (
       end
       if (move || fill_cur) cur_nonempty <= 1'b1;
       else if (bitmap_clear) cur_nonempty <= 1'b0;
-      move_history <= {move_history[1:0], move};
+      move_history <= {move_history[0], move};
     end
     if (move) move_distance <= target_distance;
     if (fill_cur) cur_head <= append_queue;
@@ -237,7 +236,7 @@ module sfq_dequeue (
       assert (!pop || pop_ready);
       assert (!move || cand_valid || fresh_valid);
       assert (2'(fill_record) + 2'(fill_1_valid) + 2'(fill_2_valid) <= 2'd1);
-      assert (2'(move_history[0]) + 2'(move_history[1]) + 2'(move_history[2]) <= 2'd1);
+      assert (2'(move) + 2'(move_history[0]) + 2'(move_history[1]) <= 2'd1);
       assert (!(fill_cur && commit));
     end
   end

@@ -38,7 +38,8 @@ module sfq_engine #(
 
   // tag unit
   logic        take_blocked;
-  logic        take_hold;
+  logic        forward_valid;
+  logic [15:0] forward_weight;
   logic        read_valid;
   logic [7:0]  read_queue;
   logic [23:0] read_finish;
@@ -59,11 +60,10 @@ module sfq_engine #(
   logic [23:0] virtual_time;
   logic [9:0]  cur;
   logic        cur_nonempty;
-  logic        epoch_shift;
   logic        backlog_clear;
   logic [7:0]  link_queue;
 
-  assign enq_take = enq_valid && !busy && !take_blocked && !take_hold;
+  assign enq_take = enq_valid && !busy && !take_blocked;
 
   sfq_tag u_tag (
     .clk                 (clk),
@@ -76,10 +76,11 @@ module sfq_engine #(
     .state_finish        (read_finish),
     .state_weight        (read_weight),
     .state_parity_error  (read_parity_error),
+    .forward_valid       (forward_valid),
+    .forward_weight      (forward_weight),
     .virtual_time        (virtual_time),
     .cur                 (cur),
     .granularity         (granularity),
-    .epoch_shift         (epoch_shift),
     .backlog_clear       (backlog_clear),
     .backlog_clear_queue (link_queue),
     .take_blocked        (take_blocked),
@@ -113,6 +114,7 @@ module sfq_engine #(
   sfq_qstate u_qstate (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .busy                (busy),
     .sweep               (sweep),
     .enq_take            (enq_take),
@@ -120,7 +122,8 @@ module sfq_engine #(
     .read_finish         (read_finish),
     .read_weight         (read_weight),
     .read_parity_error   (read_parity_error),
-    .take_hold           (take_hold),
+    .forward_valid       (forward_valid),
+    .forward_weight      (forward_weight),
     .read_valid          (read_valid),
     .read_queue          (read_queue),
     .write_next          (write_next),
@@ -146,7 +149,7 @@ module sfq_engine #(
   logic [9:0] cand;
   logic [9:0] cand_distance;
   logic [7:0] cand_head;
-  logic [2:0] move_history;
+  logic [1:0] move_history;
   logic [9:0] move_distance;
   logic [9:0] look_bucket;
   logic       look_set;
@@ -174,6 +177,7 @@ module sfq_engine #(
     .cur_nonempty    (cur_nonempty),
     .cand_valid      (cand_valid),
     .cand            (cand),
+    .cand_distance   (cand_distance),
     .move_history    (move_history),
     .move_distance   (move_distance),
     .look_bucket     (look_bucket),
@@ -208,8 +212,7 @@ module sfq_engine #(
     .look_bucket   (look_bucket),
     .look_set      (look_set),
     .cand_valid    (cand_valid),
-    .cand          (cand),
-    .cand_distance (cand_distance)
+    .cand          (cand)
   );
 
   // pop side
@@ -221,8 +224,8 @@ module sfq_engine #(
     .pop_ready         (pop_ready),
     .cand_valid        (cand_valid),
     .cand              (cand),
-    .cand_distance     (cand_distance),
     .cand_head         (cand_head),
+    .cand_distance     (cand_distance),
     .append_valid      (append_valid),
     .append_queue      (append_queue),
     .append_bucket     (append_bucket),
@@ -241,7 +244,6 @@ module sfq_engine #(
     .virtual_time      (virtual_time),
     .cur               (cur),
     .cur_nonempty      (cur_nonempty),
-    .epoch_shift       (epoch_shift),
     .move_history      (move_history),
     .move_distance     (move_distance),
     .bitmap_clear      (bitmap_clear),

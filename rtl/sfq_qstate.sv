@@ -1,10 +1,11 @@
 // Queue-state banks of one engine, with queue q in bank q[0] at word q[7:1] and two even parity bits in each 64-bit word.
 // An enqueue reads its word in the cycle it is taken and writes it back three cycles later, and register accesses and the sweep after reset use the cycles that enqueues leave free.
-// A weight write reads the word and writes it back with the new weight in the next cycle.
-// It waits while an enqueue of its queue is between read and write, or while an enqueue write would meet its own, and no event is taken in its write cycle, so neither update is lost.
+// A weight write reads the word and writes it back with the new weight in the next cycle, or in the one after when an event is taken in between.
+// It waits while an event of its queue is between read and write, and an event of its queue taken in between gets the new weight forwarded, so neither update is lost and no event waits.
 module sfq_qstate (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   output logic        busy,
   output logic        sweep,
 
@@ -13,7 +14,8 @@ module sfq_qstate (
   output logic [23:0] read_finish,
   output logic [15:0] read_weight,
   output logic        read_parity_error,
-  output logic        take_hold,
+  output logic        forward_valid,
+  output logic [15:0] forward_weight,
 
   input  logic        read_valid,
   input  logic [7:0]  read_queue,
@@ -62,20 +64,32 @@ module sfq_qstate (
   logic reading;
   logic issue;
   logic same_queue_in_flight;
+  logic write_early;
+  logic write_late;
+  logic weight_write;
 
   assign same_queue_in_flight = read_valid && read_queue == access_queue;
   assign issue = pending && !enq_take && !write_valid && !(access_write && (write_next || same_queue_in_flight));
-  assign take_hold = reading && access_write;
+
+  // A take in the cycle after the read pushes the write one cycle on, where it is always free, because the next take is 4 cycles away.
+  assign write_early  = reading && access_write && !enq_take;
+  assign weight_write = write_early || write_late;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending <= 1'b0;
-      reading <= 1'b0;
+      pending    <= 1'b0;
+      reading    <= 1'b0;
+      write_late <= 1'b0;
     end else begin
-      pending <= access_req || (pending && !issue);
-      reading <= issue;
+      pending    <= access_req || (pending && !issue);
+      reading    <= issue;
+      write_late <= reading && access_write && enq_take;
     end
   end
+
+  // The event that pushed the write on reads the old word, so its own queue's new weight is handed to the tag unit.
+  assign forward_valid  = write_late && read_valid && read_queue == access_queue;
+  assign forward_weight = access_weight;
 
   // read data of the last read, either bank
   logic [1:0][63:0] bank_rdata;
@@ -95,6 +109,7 @@ module sfq_qstate (
   // words to write
   logic [63:0] enq_word;
   logic [63:0] weight_word;
+  logic [55:0] late_word;
 
   always_comb begin
     enq_word        = {2'b00, 8'h00, write_length, write_weight, write_finish};
@@ -103,6 +118,20 @@ module sfq_qstate (
     weight_word     = {2'b00, 8'h00, read_word[53:40], access_weight, read_word[23:0]};
     weight_word[62] = ^weight_word[31:0];
     weight_word[63] = ^weight_word[61:32];
+  end
+
+  logic late_clk;
+
+  sfq_icg u_late_icg (
+    .clk         (clk),
+    .enable      (reading && access_write && enq_take),
+    .test_enable (scan_en),
+    .gated_clk   (late_clk)
+  );
+
+  // the reserved bits are always 0 and are not kept
+  always_ff @(posedge late_clk) begin
+    late_word <= {weight_word[63:62], weight_word[53:0]};
   end
 
   // bank ports
@@ -114,7 +143,7 @@ module sfq_qstate (
 
   always_comb begin
     port_read  = enq_take || issue;
-    port_write = write_valid || take_hold;
+    port_write = write_valid || weight_write;
     if (enq_take) port_queue = enq_queue;
     else if (write_valid) port_queue = write_queue;
     else port_queue = access_queue;
@@ -122,6 +151,7 @@ module sfq_qstate (
     else port_addr = port_queue[7:1];
     if (sweep) port_wdata = SWEEP_WORD;
     else if (write_valid) port_wdata = enq_word;
+    else if (write_late) port_wdata = {late_word[55:54], 8'h00, late_word[53:0]};
     else port_wdata = weight_word;
   end
 
@@ -158,7 +188,7 @@ module sfq_qstate (
   // at most one bank access a cycle
   always_ff @(posedge clk) begin
     if (!busy) begin
-      assert (3'(enq_take) + 3'(write_valid) + 3'(issue) + 3'(take_hold) <= 3'd1);
+      assert (3'(enq_take) + 3'(write_valid) + 3'(issue) + 3'(weight_write) <= 3'd1);
     end
   end
 

@@ -1,6 +1,7 @@
 // Start tag, finish tag and bucket of an enqueued queue, with the engine's backlog vector and its three epoch vectors.
 // An event taken in cycle k meets its state word in k + 1, where zero lengths and duplicates are dropped and the backlog bit is set. In k + 2 the start tag is chosen, clamped and quantized while the increment is multiplied, and in k + 3 the finish tag is added for the state write and its epoch recorded.
 // Each stage register loads once per event and then holds it, because events are taken at least 4 cycles apart, so a later stage may read an earlier stage's register.
+// The three age vectors record the epoch of V in which each queue's finish tag was written.
 module sfq_tag (
   input  logic        clk,
   input  logic        rst_n,
@@ -14,11 +15,12 @@ module sfq_tag (
   input  logic [23:0] state_finish,
   input  logic [15:0] state_weight,
   input  logic        state_parity_error,
+  input  logic        forward_valid,
+  input  logic [15:0] forward_weight,
 
   input  logic [23:0] virtual_time,
   input  logic [9:0]  cur,
   input  logic [3:0]  granularity,
-  input  logic        epoch_shift,
 
   input  logic        backlog_clear,
   input  logic [7:0]  backlog_clear_queue,
@@ -87,7 +89,7 @@ module sfq_tag (
   assign keep           = read_valid && !duplicate && !zero_length;
   assign drop_zero      = read_valid && zero_length;
   assign drop_duplicate = read_valid && !zero_length && duplicate;
-  assign parity_event   = keep && state_parity_error;
+  assign parity_event   = keep && state_parity_error && !forward_valid;
   assign backlog_any    = |backlog;
 
   always_ff @(posedge clk) begin
@@ -114,11 +116,13 @@ module sfq_tag (
     .gated_clk   (word_clk)
   );
 
-  // A word that fails parity is replaced by a fresh one with inverse weight 256.
+  // A word that fails parity is replaced by a fresh one with inverse weight 256, unless a weight write of the queue, which counts the error, is repairing it.
   always_ff @(posedge word_clk) begin
     stored_finish <= state_finish;
-    stored_weight <= state_parity_error ? 16'd256 : state_weight;
-    stored_bad    <= state_parity_error;
+    if (forward_valid) stored_weight <= forward_weight;
+    else if (state_parity_error) stored_weight <= 16'd256;
+    else stored_weight <= state_weight;
+    stored_bad <= state_parity_error && !forward_valid;
   end
 
   always_ff @(posedge clk) begin
@@ -130,6 +134,23 @@ module sfq_tag (
   logic [255:0] age_current;
   logic [255:0] age_previous;
   logic [255:0] age_older;
+  logic [1:0]   epoch_seen;
+  logic         epoch_moved;
+  logic         written_last;
+
+  // The vectors shift in the cycle after V crosses an epoch boundary, which keeps the move's timing off their 768 flip-flops.
+  // A tag written in the move's own cycle is written again in the shift cycle, so it stays current, and a lookup in the shift cycle reads the vectors as shifted.
+  assign epoch_moved = virtual_time[23:22] != epoch_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      epoch_seen   <= '0;
+      written_last <= 1'b0;
+    end else begin
+      epoch_seen   <= virtual_time[23:22];
+      written_last <= tag_valid;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -138,11 +159,11 @@ module sfq_tag (
       age_older    <= '0;
     end else begin
       for (int q = 0; q < 256; q++) begin
-        if (tag_valid && tag_queue == 8'(q)) begin
+        if ((tag_valid || written_last) && tag_queue == 8'(q)) begin
           age_current[q]  <= 1'b1;
           age_previous[q] <= 1'b0;
           age_older[q]    <= 1'b0;
-        end else if (epoch_shift) begin
+        end else if (epoch_moved) begin
           age_current[q]  <= 1'b0;
           age_previous[q] <= age_current[q];
           age_older[q]    <= age_previous[q];
@@ -172,11 +193,22 @@ module sfq_tag (
   assign later          = lead != '0 && !lead[23];
 
   // A new event trusts its stored tag by age. A tag of this epoch or the last counts if it leads V, and an older one only if it leads by less than an epoch.
+  // In the shift cycle the vectors are read as shifted, because a tag three epochs back can wrap round to look less than an epoch ahead.
+  logic recent_epoch;
+  logic older_epoch;
+
   always_comb begin
+    if (epoch_moved) begin
+      recent_epoch = age_current[read_queue];
+      older_epoch  = age_previous[read_queue];
+    end else begin
+      recent_epoch = age_current[read_queue] || age_previous[read_queue];
+      older_epoch  = age_older[read_queue];
+    end
     if (stored_bad) use_stored = 1'b0;
     else if (!event_new) use_stored = later;
-    else if (age_current[read_queue] || age_previous[read_queue]) use_stored = later;
-    else if (age_older[read_queue]) use_stored = lead[23:22] == 2'b00;
+    else if (recent_epoch) use_stored = later;
+    else if (older_epoch) use_stored = lead[23:22] == 2'b00;
     else use_stored = 1'b0;
   end
 
