@@ -8,3 +8,16 @@ synth_e3,5d1f48e,synth,-31.0,,,,,14007.7,69966,ENGINES=3 at 909 ps SS LVT+RVT; s
 synth_e4,5d1f48e,synth,-97.2,,,,,18538.4,92009,ENGINES=4 at 909 ps SS LVT+RVT; slack by the layout estimate; 16 macros; 91993 standard cells; proved equal to the RTL
 engine_count_e3,5d1f48e,3_place,41.6,0,10.4,,,15818,74477,ENGINES=3 placed; 3576 taps not counted; chosen as nearest 80000
 engine_count_e4,5d1f48e,3_place,35.0,0,10.5,,,20872,97557,ENGINES=4 placed; 4512 taps not counted
+tag_trial,b52380f,synth-unit,0,0,,,,838.9,5663,sfq_tag alone at 909 ps SS LVT+RVT; speed build 853 ps
+qstate_trial,4bfc4fe,synth-unit,2,0,,,,744.2,406,sfq_qstate alone with macro timing; speed build 767 ps
+blist_trial,661d314,synth-unit,5,0,,,,1632.9,5666,sfq_blist alone with macro timing; first try missed by 84 ps; speed build 810 ps
+dequeue_trial,82f9bb4,synth-unit,5,0,,,,163.0,1238,sfq_dequeue alone; first try missed by 137 ps; speed build 857 ps
+engine_trial,5d1f48e,synth-unit,3,0,,,,4517.0,21838,sfq_engine flat with 4 macros; speed build 749 ps
+tag_units_final,fa9b05d,synth-unit,7,0,,,,817.1,5611,sfq_tag alone at 909 ps SS LVT+RVT; speed build 880 ps
+qstate_units_final,fa9b05d,synth-unit,-1,-1,,,,770.6,567,sfq_qstate alone with macro timing; miss on an assumed port budget; speed build 858 ps
+blist_units_final,fa9b05d,synth-unit,0,0,,,,1630.3,5588,sfq_blist alone with macro timing; speed build 871 ps
+bitmap_units_final,fa9b05d,synth-unit,9,0,,,,1017.2,7821,sfq_bitmap alone; speed build 502 ps
+dequeue_units_final,fa9b05d,synth-unit,9,0,,,,151.8,1102,sfq_dequeue alone; speed build 613 ps
+engine_units_final,fa9b05d,synth-unit,3,0,,,,4445.6,21096,sfq_engine flat with 4 macros; speed build 696 ps
+slice_e4_engine_paths,fa9b05d,synth,13.7,,,,,18395.8,90392,ENGINES=4 slice synthesis after the engine's path changes; was -97.2 ps at 5d1f48e
+slice_e3_engine_paths,fa9b05d,synth,5.2,,,,,13803.2,67899,ENGINES=3 slice synthesis after the engine's path changes; was -31.0 ps at 5d1f48e
