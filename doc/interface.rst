@@ -268,9 +268,11 @@ Where requests meet
        event is a duplicate and is dropped.
    * - Weight write against an enqueue of the same queue
      - Neither update is lost. The weight write waits while the enqueue is
-       between its state read and write, and the enqueue waits while the
-       weight write is. The enqueue uses the old weight if its read came
-       first, and the new one otherwise.
+       between its state read and write. An enqueue taken while the weight
+       write is between its read and write never waits: it gets the new
+       weight forwarded, and the weight write moves one cycle on. So the
+       enqueue uses the old weight if its read came before the weight
+       write's read, and the new one otherwise.
    * - Granularity write with the calendar not empty
      - Completes with ERROR and ``g`` is unchanged.
    * - Credit for an engine with nothing searchable
