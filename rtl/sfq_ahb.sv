@@ -107,10 +107,26 @@ module sfq_ahb #(
     end
   end
 
+  // settling after reset
+  // The core's busy flag and reset reach this domain through two-flop synchronizers that restart with this reset,
+  // so the slave stays not ready for three edges, until they carry values taken after the reset.
+  logic [1:0] settle_count;
+  logic       settled;
+
+  assign settled = settle_count == 2'd3;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle_count <= 2'd0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 2'd1;
+    end
+  end
+
   // response registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hreadyout_q <= 1'b1;
+      hreadyout_q <= 1'b0;
       hresp_q     <= 1'b0;
       ahb_hrdata  <= '0;
     end else begin
@@ -131,7 +147,7 @@ module sfq_ahb #(
           ahb_hrdata  <= cfg_ack && !cfg_error && !cfg_write ? cfg_rdata : 32'd0;
         end
         default: begin
-          hreadyout_q <= !accept || (!access_error && (is_id || is_status));
+          hreadyout_q <= settled && (!accept || (!access_error && (is_id || is_status)));
           hresp_q     <= accept && access_error;
           ahb_hrdata  <= accept && !access_error && (is_id || is_status) && !ahb_hwrite ? fabric_rdata : 32'd0;
         end
