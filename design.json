@@ -52,7 +52,18 @@
     "inc": [],
     "data": [],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=even_bank",
+      "+test=ahb",
+      "+test=errors",
+      "+test=review",
+      "+test=cases",
+      "+test=models",
+      "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=crossing +seed=1",
+      "+test=crossing +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=random +seed=5"
     ]
   },
   "spec": "doc/plan.rst",

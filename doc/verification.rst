@@ -1,0 +1,284 @@
+Williwaw-SFQ verification
+=========================
+
+The slice is verified at its ports. A self-checking testbench
+(``tb/tb_sfq_slice.sv``) drives the enqueue and credit links as the buffer
+manager and the shaper would, takes decisions as the shaper, and runs an
+AHB-Lite master on the fabric clock. Every decision, counter and register read
+is scored against a reference model of the scheduler (``tb/sfq_ref_model.sv``),
+and a checker (``tb/sfq_port_checks.sv``) holds the ports to the link and
+AHB-Lite rules. The bench is written from the interface document
+(Williwaw-SFQ slice interface) and the specification (Williwaw-SFQ
+specification), not from the RTL. It never looks inside the design. It learns
+the engine count from the ``ID`` register after reset, so it runs at whatever
+count the design is built with.
+
+The recipes are in ``tools/`` (see its README): ``make bench`` builds the bench
+in Verilator and runs every run below, ``make bench-poppy`` runs the same list
+in the four-state simulator, and ``make xcheck`` is the four-state reset check.
+``make bench-one RUN=test=ahb`` runs one entry, with the plusargs separated by
+commas.
+
+The reference model
+-------------------
+
+The model holds, for each engine, the state that the specification defines:
+virtual time, the current bucket, the bucket lists, the bitmap, and each
+queue's finish tag, inverse weight, head length, epoch of its last write,
+backlog bit and parity state. It applies the rules of the interface document
+(start tag, clamp, increment, bucket, R1 remap, stay or move, epoch aging)
+literally. An accepted event becomes three actions, its tag (state read and
+start tag), its state write and its list write, and each credit becomes one
+pop.
+
+Which of two racing actions comes first depends on the cycle in which each
+reaches the engine, which the ports do not show. These cycles are fixed
+offsets of the design, so the model runs once for every offset set in the
+window below and drops a set as soon as any engine disagrees with it. A
+credit that finds a searchable queue pops at its fixed cycle. A held credit
+pops the stated number of cycles after the list write that makes a queue
+searchable. Where the ports leave a pop's cycle open (decision buffers full,
+or a pop that disagrees with its pinned cycle), every cycle that the link
+timing allows is tried, and the orderings that agree are kept until a later
+decision separates them. AHB weight writes land somewhere between their
+address phase and their response, less the two-flop crossings, and are placed
+the same way against tags of their queue.
+
+.. list-table:: Offsets tried, in core cycles
+   :header-rows: 1
+
+   * - Step
+     - Counted from
+     - Window
+   * - Take (state read)
+     - Enqueue handshake, or 4 cycles after the engine's previous take
+     - 1 or 2
+   * - Tag reads virtual time
+     - Take
+     - 1 or 2
+   * - State write and epoch mark
+     - Take
+     - 3
+   * - List write
+     - Take
+     - 4 to 6
+   * - Pop of a fresh credit
+     - Credit handshake
+     - 1
+   * - Pop of a held credit
+     - List write that makes a queue searchable
+     - 0 to 2
+
+When the engine description states the offsets, the window shrinks to that
+one set (``+offsets=TAKE,TAG,LISTWRITE,HELD`` fixes it for a run). Each run
+prints the sets that remain and how many pops fell off their pinned cycle.
+
+A register read is scored exactly when nothing in its sampling window could
+change the value; otherwise it is left open, except that a queue-state read
+may only complete with ERROR for a word with a parity error. Expected AHB
+responses follow the register map: size, alignment, block, offset, access
+type, weight 0, granularity above 12 or with the calendar not empty, and core
+registers while the core is in reset or sweeping (ERROR), with the sweep's end
+taken from the links' readies.
+
+The latency figures are measured at the ports. A credit counts for credit to
+decision when dec_ready was high throughout, the contract was kept, and its
+engine had more queues filed at least 8 cycles earlier than earlier credits
+still unanswered. Every other credit is held, and its decision must come
+within 6 + 3 cycles of the later of its handshake and 8 cycles after the
+enqueue of the queue it names, or 7 cycles after its engine's previous
+decision. At the end of each run every credit must have its decision.
+
+Port rules
+----------
+
+* No transfer while the core reset is asserted: ``enq_ready``, ``crd_ready``
+  and ``dec_valid`` are low at every edge in reset, and fall with the reset
+  pin itself, before the next edge.
+* Valid stays high with unchanged data until its transfer, on all three links.
+* The link contract (one enqueue and one credit an engine every 4 cycles),
+  except in the runs that break it on purpose.
+* ``dec_engine`` names an existing engine.
+* During the fabric reset ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0; an ERROR
+  response has its two cycles; a read that ends in ERROR returns 0; fabric
+  registers and idle, busy or unselected transfers answer without wait states.
+* Once each reset has acted, no control output (``enq_ready``, ``crd_ready``,
+  ``dec_valid``, ``ahb_hreadyout``, ``ahb_hresp``) and no decision payload is
+  unknown.
+
+Runs
+----
+
+Sign-off runs each entry once, with ``+period_ns=0.909`` added, and every run
+applies ``core_clk`` at that period, ``fab_clk`` at 2.5 ns in a random phase,
+and both resets active low. Each run ends with ``BENCH PASS`` or
+``BENCH FAIL`` and has a watchdog.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Plusargs
+     - What it does
+     - Covers
+   * - ``+test=workload``
+     - Every engine at the contract's full rate, enqueue and credit phases a
+       random permutation, dec_ready high, with weight writes and reads. Each
+       engine then runs dry in turn while the others stay busy (held
+       credits). The engines are emptied and the enqueue-to-searchable figure
+       is found by moving a credit's edge from 3 to 10 cycles after a new
+       queue filed in the current bucket, with one other queue three buckets
+       on. Prints the four figures below.
+     - R5, S3, power activity
+   * - ``+test=even_bank``
+     - The workload on even queues only (one bank), with AHB weight writes and
+       reads completing during it, and the searchable sweep on even queues.
+     - R2
+   * - ``+test=ahb``
+     - Every register's reset value, RO, RW and W1C behaviour, writes to
+       read-only registers, every size but a word, misaligned addresses,
+       unmapped offsets and blocks, weight 0, granularity 13 to 15 and with
+       the calendar busy, idle, busy and unselected transfers, pipelined
+       accesses in AHB order, weights written to queues in both banks and
+       halves before any is read back, queue-state reads after traffic.
+     - R8, R12
+   * - ``+test=errors``
+     - Bad engine IDs on both links, length 0, duplicates of a listed queue
+       and of one still in the pipeline, a requeue right after its decision,
+       bursts through the skid buffers, 70 credits to an empty engine
+       (``crd_ready`` must fall before the counter holds 64), dec_ready low
+       and random, then drops and bad IDs mixed into traffic. Counters read
+       back.
+     - R5
+   * - ``+test=review``
+     - R1: a ``new`` enqueue at each offset from -4 to 3 cycles around the pop
+       that moves to a later bucket, served before the queues further on. R2:
+       weight writes of another queue during enqueues 5 cycles apart must not
+       delay their searchable time. R3: four weight writes while the queue is
+       requeued, read back, then a 2:1 share at weights 128 and 256. R4: a
+       queue idle while virtual time runs a full 2^24 turn, a low-weight queue
+       that empties between packets, three queues clamped at more than 66
+       services. R8: inverse weight 1 with 64-byte packets against a
+       competitor, a weight-0 write. R9: one queue a bucket with credits
+       every 4 cycles. R12 and R13 (parity injected, counted, recovered).
+     - R1, R2, R3, R4, R8, R9, R12, R13
+   * - ``+test=cases``
+     - S1: g = 8, increments 1,000 and 100,000, about 100 services of each
+       small queue between two of the large one. S2: a requeue into a nearer
+       bucket around a moving pop, at credit delays 3 to 10. S3: held
+       credits at full load, decisions in pop order. S4: a fabric reset in
+       each cycle around a core weight write, the weight read back as old or
+       new. S5: g = 12, increment 4,000,000, a ``new`` event two epochs later
+       starts at its stored tag.
+     - S1 to S5
+   * - ``+test=models``
+     - The seven counterexamples of the ordering models, typed in from
+       ``tests/cases/model_*.txt``, each at credit shifts of -1, 0 and +1
+       cycle. At shift 0 the decisions come in the listed order, no later than
+       a cycle after the listed cycles, and each start bucket is the listed
+       one.
+     - M1 and the models' cases
+   * - ``+test=resets +seed=1``, ``+seed=2``, each with
+       ``+verilator+rand+reset+2``
+     - From a random start state: the core reset alone in mid-traffic with
+       accesses during and right after it, traffic in the first cycle after
+       the sweep; the fabric reset alone with an access in flight and one at
+       the first edge the slave can take; a reset just before an edge with
+       valid high on both links (R11); a write driven during the fabric reset
+       (ignored); both resets together; every reset at its minimum of 8 ns.
+     - R6, R8, R11
+   * - ``+test=crossing +seed=1``, ``+seed=2`` (with a random start)
+     - A core-register access with, on odd seeds, the core reset asserted in
+       each fabric cycle of it, and on even seeds the fabric reset and then
+       both resets. In-flight accesses must end with ERROR while the fabric
+       runs; a cut write leaves the old or the new weight.
+     - R6, S4
+   * - ``+test=random +seed=5``
+     - Random traffic, bursts, dec_ready stalls, length 0, duplicates, bad
+       IDs, weight writes and register reads.
+     - all scoring paths
+
+Figures
+-------
+
+The workload run prints these lines for sign-off. The interface document
+defines each figure, and its limits are the goals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Measured as
+     - Limit
+   * - ``FIGURE decision_interval_cycles``
+     - Mean edges between one engine's decisions over 1,200 saturated cycles,
+       the largest over the engines
+     - 4.0
+   * - ``FIGURE enqueue_interval_cycles``
+     - The same for accepted enqueues
+     - 4.0
+   * - ``FIGURE credit_to_decision_cycles``
+     - Largest handshake-to-handshake latency of a counted credit in the run
+     - 6
+   * - ``FIGURE enqueue_to_searchable_cycles``
+     - Smallest credit delay from which the new queue is always selected,
+       the largest over the engines
+     - 8
+   * - ``FIGURE held_credit_wait_cycles``
+     - Largest wait of a held credit's decision after its queue was
+       searchable (reported; each held credit is held to the bound above)
+     -
+   * - ``FIGURE cycles``
+     - Core edges in the run
+     -
+
+A run fails when a decision interval, an enqueue interval, a counted
+credit's latency or the searchable delay passes its limit.
+
+The reset X check
+-----------------
+
+``make xcheck`` runs ``+test=xcheck`` in the four-state simulator, where every
+flip-flop, the bitmap and both macro models start unknown. Both resets fall
+before the first clock edge, the sweep runs, and a little traffic and a
+queue-state read follow; the port checker fails the run if a control output
+is unknown at any edge once the resets have acted. The recipe then runs the
+same test with ``+skip_reset`` (``tests/cases/xcheck_no_reset.args``), where
+the outputs must stay unknown and the run must fail; the check fails if it
+does not.
+
+Plusargs
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Meaning
+   * - ``+test=NAME``
+     - The run (default ``workload``)
+   * - ``+seed=N``
+     - Seed of the bench's own random sequence and of the fabric clock's phase
+   * - ``+period_ns=T``
+     - Core clock period (0.909)
+   * - ``+trace_engine=E``
+     - Print every transfer of engine E and the model's choices for it
+   * - ``+offsets=TAKE,TAG,LISTWRITE,HELD``
+     - Score against one offset set instead of the window
+   * - ``+skip_reset``
+     - Apply no reset (the X check's bad input)
+
+What is not covered
+-------------------
+
+* Counters are never driven to their 16-bit saturation, which would take
+  65,535 events.
+* Only the engine count that the design is built with is simulated, because
+  the bench does not override parameters.
+* Shift mode and the scan ports are left to the scan shift simulation.
+* A granularity write after virtual time has moved leaves the current bucket
+  open in the specification, so every run sets g only at V = 0.
+* A weight write to a queue whose word has a parity error has no stated
+  outcome, so no run does one.
+* A decision and an enqueue of the same queue at one edge are never sent,
+  because the interface does not say whether the queue is backlogged then.
