@@ -95,3 +95,80 @@ $(PNR_DIR)/%.sum: FORCE
 floorplan: $(PNR_DIR)/2_scan_swap.odb
 place: $(PNR_DIR)/3_place.odb
 FORCE:
+
+# clock tree (ps)
+export MIN_CLK_ROUTING_LAYER := M5
+export CTS_WIRE_LAYER        := M5
+export CTS_TRUNK_BUFFER      := BUFx16f_ASAP7_75t_L
+export CTS_BUFFERS           := BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+                                BUFx16f_ASAP7_75t_L
+export CTS_MACRO_BUFFER      := BUFx8_ASAP7_75t_L
+export CTS_GATE_CELLS        := ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R \
+                                ICGx5_ASAP7_75t_R ICGx8DC_ASAP7_75t_R
+export CTS_GATE_SLEW         := 50
+export CLOCK_INSERTION_LIMIT_PS := 380
+
+# routing (um)
+export FASTROUTE_TCL      := $(PLATFORM_DIR)/fastroute.tcl
+export ROUTE_PIN_KEEP_OUT := 0.06
+
+# finishing
+export FILL_CELLS      := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+                          FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+export GDS_ALLOW_EMPTY := fake.*
+
+4_cts_SETTINGS     := MIN_CLK_ROUTING_LAYER CTS_WIRE_LAYER CTS_TRUNK_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER \
+                      CTS_GATE_CELLS CTS_GATE_SLEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT
+5_1_grt_SETTINGS   := MIN_CLK_ROUTING_LAYER FASTROUTE_TCL SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT
+5_2_route_SETTINGS := ROUTE_PIN_KEEP_OUT
+6_final_SETTINGS   := FILL_CELLS
+
+4_cts_SCRIPT     := flow/cts.tcl
+5_1_grt_SCRIPT   := flow/global_route.tcl
+5_2_route_SCRIPT := flow/route.tcl
+6_final_SCRIPT   := flow/finish.tcl
+
+4_cts_PREVIOUS     := 3_place
+5_1_grt_PREVIOUS   := 4_cts
+5_2_route_PREVIOUS := 5_1_grt
+6_final_PREVIOUS   := 5_2_route
+
+ROUTE_STAGES := 4_cts 5_1_grt 5_2_route 6_final
+$(foreach stage,$(ROUTE_STAGES),$(eval $(stage)_INPUTS += $($(stage)_SCRIPT) flow/report.tcl flow/load.tcl flow/kit_files.tcl \
+  $(KIT)/kit.manifest $(SDC_FILE) $(wildcard constraints/*) $(PNR_DIR)/$($(stage)_PREVIOUS).odb))
+$(foreach stage,$(ROUTE_STAGES),$(eval $(PNR_DIR)/$(stage).sum: $($(stage)_INPUTS)))
+PNR_STAGES += $(ROUTE_STAGES)
+
+.PHONY: cts global-route route finish
+cts: $(PNR_DIR)/4_cts.odb
+global-route: $(PNR_DIR)/5_1_grt.odb
+route: $(PNR_DIR)/5_2_route.odb
+finish: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds
+
+# GDS: the final DEF with the kit's cell layouts, merged by KLayout
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb flow/def2gds.py
+	klayout -zz -rd in_def=$(PNR_DIR)/6_final.def -rd tech_file=$(KIT)/KLayout/asap7.lyt \
+	  -rd gds_files="$(wildcard $(KIT)/gds/*.gds)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out_gds=$@ \
+	  -r flow/def2gds.py
+
+# clock insertion delay of a stage, and the check's refusal of a late branch
+CLOCK_STAGE ?= 6_final
+CLOCK_CHECK  = openroad -exit -no_splash flow/check_clock.tcl
+
+.PHONY: check-clock check-clock-cases
+check-clock: $(PNR_DIR)/$(CLOCK_STAGE).odb
+	CHECK_DEF=$(PNR_DIR)/$(CLOCK_STAGE).def CHECK_REPORT=$(PNR_DIR)/$(CLOCK_STAGE)_clock.tsv $(CLOCK_CHECK)
+
+# The check must refuse a copy of the clock tree stage with ten more buffers ahead of one flop.
+check-clock-cases: $(PNR_DIR)/4_cts.odb
+	mkdir -p $(PNR_DIR)/cases
+	CASE_INPUT_DEF=$(PNR_DIR)/4_cts.def CASE_OUTPUT_DEF=$(PNR_DIR)/cases/late_branch.def \
+	  CASE_OUTPUT_PIN=$(PNR_DIR)/cases/late_branch.pin CASE_BUFFER=BUFx2_ASAP7_75t_R CASE_BUFFERS=10 \
+	  openroad -exit -no_splash tests/cases/clock_late_branch.tcl > $(PNR_DIR)/cases/late_branch.log 2>&1
+	@if CHECK_DEF=$(PNR_DIR)/cases/late_branch.def CHECK_REPORT=$(PNR_DIR)/cases/late_branch_clock.tsv \
+	    $(CLOCK_CHECK) > $(PNR_DIR)/cases/check_clock.log 2>&1; then \
+	    echo "check-clock-cases: the check passed a flop behind ten more buffers"; exit 1; fi
+	@grep -F "reaches $$(cat $(PNR_DIR)/cases/late_branch.pin) after" $(PNR_DIR)/cases/check_clock.log || \
+	    { echo "check-clock-cases: the check failed, but not on the late flop"; tail $(PNR_DIR)/cases/check_clock.log; exit 1; }
+	@grep "FAIL" $(PNR_DIR)/cases/check_clock.log
+	@echo "check-clock-cases: passed, the late flop was refused"

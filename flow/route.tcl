@@ -1,0 +1,62 @@
+# Detailed routing on the global routes, with the router's own checks
+
+source flow/load.tcl
+source flow/report.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set guided 0
+foreach net [$block getNets] {
+  if {[llength [$net getGuides]]} {
+    incr guided
+  }
+}
+if {!$guided} {
+  error "the global routing stage left no route guides"
+}
+
+# M5 keep-outs over the macros' pin columns while routing
+# Where an M5 track runs through a column of M4 pins, the router drops vias into pins that end
+# 0.024 um from the macro's own M4 supply stripes, and their enclosures break the corner and
+# end-of-line spacing to the stripes. Without M5 above them, the pins are left sideways on M4.
+set keep_out [expr {round($::env(ROUTE_PIN_KEEP_OUT) * $dbu)}]
+set layer [[ord::get_db_tech] findLayer M5]
+set obstructions {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set box [$macro getBBox]
+  set west 0
+  set east 0
+  foreach iterm [$macro getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL"} {
+      lassign [$iterm getAvgXY] found x y
+      if {$x < ([$box xMin] + [$box xMax]) / 2} { incr west } else { incr east }
+    }
+  }
+  set x0 [expr {$west > $east ? [$box xMin] : [$box xMax] - $keep_out}]
+  lappend obstructions [odb::dbObstruction_create $block $layer $x0 [$box yMin] [expr {$x0 + $keep_out}] [$box yMax]]
+}
+
+detailed_route -output_drc $::env(RESULTS_DIR)/5_2_route_drc.rpt -verbose 1
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+check_antennas -report_file $::env(RESULTS_DIR)/5_2_route_antenna.rpt
+
+# The database and the DEF are written before extraction, which drops the router's patches.
+write_db $::env(RESULTS_DIR)/5_2_route.odb
+write_def $::env(RESULTS_DIR)/5_2_route.def
+
+# timing on the extracted wires
+extract_parasitics -ext_model_file $::kit_rcx_rules
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+report_checks -corner slow -path_delay max -group_path_count 5 -fields {slew capacitance fanout}
+report_checks -corner fast -path_delay min -group_path_count 5
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_wire_length -summary -detailed_route
+print_stage_figures route
