@@ -4,6 +4,11 @@ source flow/load.tcl
 
 set block [ord::get_db_block]
 
+# port buffers
+# Every switching port gets a buffer of its own beside its pin, so the outside load and slew meet one known cell.
+buffer_ports -inputs -outputs
+detailed_placement
+
 # design rules
 estimate_parasitics -placement
 repair_design
