@@ -12,25 +12,45 @@ export TOP BUILD KIT THREADS ENGINES
 all: place
 
 help:
-	@echo "make kit | synth | floorplan | place | cts | route | finish | bench | model | ci | signoff"
+	@echo "make kit | synth | floorplan | place | cts | route | finish | bench | model | ci | signoff | check-*"
 
 # Tool recipes are kept apart, so that the tools can change without touching this file.
 -include tools/*.mk
 -include flow/*.mk
 
-# Continuous integration, in about half an hour: the sign-off's source checks, the memory release, the flow
-# at full size as far as it goes, its early sign-off, the floorplan targets and equivalence.
-CI_STAGE ?= 3_place
-
-.PHONY: ci ci-bench ci-release ci-flow ci-early
-ci: ci-bench ci-release ci-flow ci-early check-floorplan check-floorplan-cases eqcheck eqcheck-fault
+# Continuous integration, in about half an hour: the sign-off's source checks and mutants, the memory
+# release, the flow at full size through detailed routing, its early sign-off, the project's own checks,
+# and equivalence of the routed netlist with the RTL.
+.PHONY: ci ci-bench ci-release ci-flow ci-early ci-checks ci-eqcheck check-flow check-flow-cases signoff
+ci: ci-bench ci-release ci-flow ci-early ci-checks ci-eqcheck
 
 ci-bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants
 
 ci-release: check-release check-release-cases
 
-ci-flow: $(BUILD)/pnr/$(CI_STAGE).odb
+ci-flow: $(BUILD)/pnr/6_final.odb $(BUILD)/pnr/6_final.gds check-flow
 
-ci-early: $(BUILD)/pnr/$(CI_STAGE).odb
-	signoff run signoff/$(TOP).toml --early $(BUILD)/pnr/$(CI_STAGE).def
+ci-early: $(BUILD)/pnr/3_place.odb
+	signoff run signoff/$(TOP).toml --early $(BUILD)/pnr/3_place.def --out $(BUILD)/signoff/early
+
+ci-checks: check-floorplan check-floorplan-cases check-vt check-vt-cases check-outline check-outline-cases \
+           check-clock check-clock-cases check-scan-shift check-scan-shift-cases check-flow-cases xcheck
+
+ci-eqcheck: $(BUILD)/pnr/6_final.odb
+	$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(BUILD)/pnr/6_final.v EQCHECK_NAME=eqcheck_final
+	$(MAKE) --no-print-directory eqcheck-fault
+
+# Routing and timing of the last stage, held to signoff/pending
+check-flow: $(BUILD)/pnr/6_final.odb
+	tclsh flow/check_flow.tcl $(BUILD)/pnr/6_final.log $(BUILD)/pnr/5_2_route.log signoff/pending
+
+# The check must refuse a stage log with negative hold slack that nothing lists.
+check-flow-cases:
+	@if tclsh flow/check_flow.tcl tests/cases/flow_negative_hold.log tests/cases/flow_route_clean.log /dev/null; then \
+	    echo "check-flow-cases: the check passed negative hold slack"; exit 1; fi
+	@echo "check-flow-cases: passed, the negative hold slack was refused"
+
+# The whole sign-off: every stage from a clean build, the project's own checks, then the sign-off command.
+signoff: ci-release ci-flow ci-checks ci-eqcheck
+	signoff run signoff/$(TOP).toml -j $(THREADS)
