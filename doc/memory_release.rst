@@ -53,3 +53,31 @@ Capacity
    * - Accesses a cycle
      - 1
      - 2 (one for each bank)
+
+Latency
+-------
+
+The queue-state read now passes the bank select of two macros, and both banks
+sit beside the tag unit. The testbench measures both latency limits at the
+ports (sign-off's bench check on the RTL, ``+test=workload`` and
+``+test=even_bank``, commit 80de413).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured, all queues
+     - Measured, even queues only (one bank)
+   * - Credit to decision
+     - 6 cycles
+     - 5
+     - 5
+   * - Enqueue to searchable
+     - 8 cycles
+     - 6
+     - 6
+
+A macro read takes 218 ps in the typical-only view, 240 ps with the 10%
+derate, and its bank select and parity check fit the rest of that cycle, so
+the release adds no cycle to either path.
