@@ -18,7 +18,8 @@ proc add_clock_buffer {name master x y input} {
     [expr {round($y * $::dbu) - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $::block $name]
+  # A net named like an instance makes SPEF nodes such as core_clk_west:69 read as pins.
+  set output [odb::dbNet_create $::block ${name}_out]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   return $output
