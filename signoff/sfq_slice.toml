@@ -43,6 +43,19 @@ modes = ["shift"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
+# The scan ports get a fifth of their chain's period in the constraints, in both modes.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.18]
+output_ns = [0.0, 0.18]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
