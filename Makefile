@@ -22,7 +22,7 @@ help:
 # release, the flow at full size through detailed routing, its early sign-off, the project's own checks,
 # and equivalence of the routed netlist with the RTL.
 .PHONY: ci ci-bench ci-release ci-flow ci-early ci-checks ci-eqcheck check-flow check-flow-cases signoff
-ci: ci-bench ci-release ci-flow ci-early ci-checks ci-eqcheck
+ci: ci-bench ci-flow ci-release ci-early ci-checks ci-eqcheck
 
 ci-bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants
@@ -52,5 +52,5 @@ check-flow-cases:
 	@echo "check-flow-cases: passed, the negative hold slack was refused"
 
 # The whole sign-off: every stage from a clean build, the project's own checks, then the sign-off command.
-signoff: ci-release ci-flow ci-checks ci-eqcheck
+signoff: ci-flow ci-release ci-checks ci-eqcheck
 	signoff run signoff/$(TOP).toml -j $(THREADS)
