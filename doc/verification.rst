@@ -148,7 +148,11 @@ and both resets active low. Each run ends with ``BENCH PASS`` or
        bursts through the skid buffers, 70 credits to an empty engine
        (``crd_ready`` must fall before the counter holds 64), dec_ready low
        and random, then drops and bad IDs mixed into traffic. Counters read
-       back.
+       back. It opens with four rounds that fill every engine's decision
+       buffer while dec_ready is low, five queues a round in one bucket,
+       chosen so that each buffer entry carries every queue bit at 1 and at
+       0 (queues 255, 254, 253, 251, 247, then 0, 1, 2, 4, 8, each set twice
+       in rotated order).
      - R5
    * - ``+test=review``
      - R1: a ``new`` enqueue at each offset from -4 to 3 cycles around the pop
@@ -176,8 +180,17 @@ and both resets active low. Each run ends with ``BENCH PASS`` or
        ``tests/cases/model_*.txt``, each at credit shifts of -1, 0 and +1
        cycle. At shift 0 the decisions come in the listed order, no later than
        a cycle after the listed cycles, and each start bucket is the listed
-       one.
-     - M1 and the models' cases
+       one. A core reset follows, and every engine at g = 12 sweeps each
+       queue's epoch marks, link entry and backlog bit. All 256 queues file
+       at V with length 12,000 and then again as ``new``, which must start
+       at their stored tags. Virtual time runs three epochs on, and the
+       queues of odd bit parity file again. All 256 then come back as
+       ``new``: the odd ones must start at their tags, and the even ones,
+       whose tags look a few buckets ahead but are three epochs old, at V.
+       A duplicate of every listed queue follows, and ``DUPLICATE_DROPS``
+       must count all 256.
+     - M1, the models' cases, the epoch rule, links and duplicates for every
+       queue
    * - ``+test=resets +seed=1``, ``+seed=2``, each with
        ``+verilator+rand+reset+2``
      - From a random start state: the core reset alone in mid-traffic with
@@ -267,6 +280,18 @@ Plusargs
      - Score against one offset set instead of the window
    * - ``+skip_reset``
      - Apply no reset (the X check's bad input)
+
+Mutants that change nothing stated
+----------------------------------
+
+After a fabric reset the slave holds ``ahb_hreadyout`` low for three edges
+more than the interface document requires, until its copy of the core's busy
+flag carries a value taken after the reset. A mutant that shortens this wait
+to one edge still keeps ``ahb_hreadyout`` low from the pin's release until
+the synchronized reset follows, which is all that the interface states. With
+that mutant in place the resets runs still see an access in the first cycle
+after each fabric reset wait and then be served correctly, so the bench does
+not pin the length of the wait.
 
 What is not covered
 -------------------
