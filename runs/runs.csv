@@ -21,3 +21,4 @@ dequeue_units_final,fa9b05d,synth-unit,9,0,,,,151.8,1102,sfq_dequeue alone; spee
 engine_units_final,fa9b05d,synth-unit,3,0,,,,4445.6,21096,sfq_engine flat with 4 macros; speed build 696 ps
 slice_e4_engine_paths,fa9b05d,synth,13.7,,,,,18395.8,90392,ENGINES=4 slice synthesis after the engine's path changes; was -97.2 ps at 5d1f48e
 slice_e3_engine_paths,fa9b05d,synth,5.2,,,,,13803.2,67899,ENGINES=3 slice synthesis after the engine's path changes; was -31.0 ps at 5d1f48e
+signoff_first,1a40e50,6_final,31.8,0,9.5,0,0,15931,75183,whole sign-off run; slack/routing/drc/lvs/clocks pass; trunk net names broke the final netlist reader
