@@ -18,14 +18,14 @@ help:
 -include tools/*.mk
 -include flow/*.mk
 
-# Continuous integration, in about half an hour: the sign-off's source checks and mutants, the memory
+# Continuous integration, in about half an hour: the sign-off's source checks, mutants and coverage, the memory
 # release, the flow at full size through detailed routing, its early sign-off, the project's own checks,
 # and equivalence of the routed netlist with the RTL.
 .PHONY: ci ci-bench ci-release ci-flow ci-early ci-checks ci-eqcheck check-flow check-flow-cases signoff
 ci: ci-bench ci-flow ci-release ci-early ci-checks ci-eqcheck
 
 ci-bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage
 
 ci-release: check-release check-release-cases
 
