@@ -293,6 +293,16 @@ Where requests meet
    * - AHB access in the first cycle after a reset ends
      - Fabric registers answer normally. Core registers answer ERROR until the
        core's sweep ends (``STATUS.CORE_BUSY`` = 0).
+   * - Granularity write with the calendar empty after virtual time has moved
+     - ``V`` is rounded down to a multiple of ``1 << g`` and the current
+       bucket becomes ``(V >> g) mod 1024``.
+   * - Enqueue event taken by the engine in the cycle in which the decision
+       of the same queue commits
+     - Dropped and counted as a duplicate. A requeue sent after the decision
+       has left the slice is never in that case.
+   * - Weight write to a word with a parity error
+     - The write repairs the word with good parity, the error is counted, and
+       the write completes with OKAY.
    * - Parity error in a queue-state word
      - Counted in ``PARITY_ERRORS`` with the queue, and ``STATUS.PARITY_ERROR``
        is set. An enqueue that reads the word goes on with ``S = V`` and
