@@ -22,3 +22,12 @@ engine_units_final,fa9b05d,synth-unit,3,0,,,,4445.6,21096,sfq_engine flat with 4
 slice_e4_engine_paths,fa9b05d,synth,13.7,,,,,18395.8,90392,ENGINES=4 slice synthesis after the engine's path changes; was -97.2 ps at 5d1f48e
 slice_e3_engine_paths,fa9b05d,synth,5.2,,,,,13803.2,67899,ENGINES=3 slice synthesis after the engine's path changes; was -31.0 ps at 5d1f48e
 signoff_first,1a40e50,6_final,31.8,0,9.5,0,0,15931,75183,whole sign-off run; slack/routing/drc/lvs/clocks pass; trunk net names broke the final netlist reader
+cts_tree_builder,fddc43b,4_cts,-24.1,-123.7,-27.8,,,21112,99415,four engines; tree builder from the pin with its own settings; core_clk 333-369 ps at SS and 1926 buffers; before repair
+cts_macros_after,fddc43b,4_cts,-0.9,-1.3,-25.1,,,21270,99054,four engines; H trunk with macros hung on leaf nets after the tree; macro pins 298-324 ps and 343 at global route; before repair
+cts_trunk,fddc43b,4_cts,2.1,0,-23.4,,,21252,99063,four engines; H trunk with macros behind own buffers; core_clk 271-305 ps and skew 34 ps at SS; 1574 buffers; before repair
+route_no_keep_out,fddc43b,5_2_route,,,,0,409,21396,101038,four engines; markers at the east heads macros' pin columns; M5 straps moved away left 376 and pin-edge capacity cuts 388
+route_keep_out,fddc43b,5_2_route,,,,0,0,21396,101038,four engines; M5 kept out over macro pin columns; route closed in 45 s
+route_first,ee363fb,4_cts,13.1,0,10.0,,,15941,73918,three engines; core_clk 283.9-321.8 ps and skew 37.9 ps at SS; fab_clk 89-91 ps; 1151 clock buffers; 3.0% SLVT; 96 s 1.8 GB
+route_first,ee363fb,5_1_grt,12.8,0,10.4,0,,16035,75131,one gcell edge one track over the derated capacity and none short of tracks; 3.8% SLVT; 27 s 1.8 GB
+route_first,ee363fb,5_2_route,83.9,0,-29.2,,0,16035,75131,router's own timer on its extraction; no antenna rules on ASAP7; 31 s 1.8 GB
+route_first,ee363fb,6_final,23.0,0,9.2,,0,16035,75131,slack by sign-off at SS and FF; clock check 275.9-315.2 ps at SS with skew 39.3 ps; clock slew 48.4 ps at TT; GDS merged with empty macro cells
