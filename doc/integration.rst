@@ -1,0 +1,387 @@
+Williwaw-SFQ slice integration notes
+====================================
+
+The slice ``sfq_slice`` is a hard block of three start-time fair queuing
+engines behind one dispatcher, with an AHB-Lite slave for configuration. It is
+placed and routed flat on ASAP7, 196.02 um wide and 130.68 um high, with
+75,800 instances in its netlist, 12 of them SRAM macros. The core runs at
+909 ps and the AHB slave at 2.5 ns on a clock of its own. Signals are routed on
+M2 to M7 and the supply grid reaches M9, where the block's supply pins are.
+
+These notes are for the chip team that places the slice. The behaviour at the
+ports is in the interface document (Williwaw-SFQ slice interface), and the
+derivation of the budgets in the specification (Williwaw-SFQ specification,
+section Timing budgets).
+
+Every figure below was read from the views of the layout of commit
+``a1ee5ec``, built by ``make views``.
+
+Views
+-----
+
+``make views THREADS=4`` writes the views into ``build/views`` from the
+flow's final database, ``build/pnr/6_final.odb``, in about 70 s and under
+1.2 GB. Each view is written again only when the content of the database, the
+views script, the kit or the constraints changes. The same target then checks
+the views and writes their SHA-256 sums into ``sfq_slice.sha256``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - How it is made
+     - Corner
+   * - Layout
+     - ``sfq_slice.gds``
+     - Copy of the flow's GDS, in which KLayout merged the final DEF with the
+       kit's cell layouts
+     - 
+   * - Abstract
+     - ``sfq_slice.lef``
+     - ``write_abstract_lef`` on the final database, with the signal pins,
+       the supply pins and the routed metal as merged obstructions
+     - 
+   * - Netlist
+     - ``sfq_slice.v``
+     - Copy of the flow's final netlist, written with the database, with fill
+       and tap cells left out
+     - 
+   * - Parasitics
+     - ``sfq_slice.spef``
+     - ``extract_parasitics`` with the kit's extraction rules, then
+       ``write_spef`` (77,149 nets)
+     - Every corner
+   * - Timing models
+     - ``sfq_slice_SS.lib``, ``sfq_slice_TT.lib``, ``sfq_slice_FF.lib``
+     - ``write_timing_model`` in function mode, one session for each corner,
+       on the SPEF above
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
+   * - Constraints
+     - ``sfq_slice_func.sdc``, ``sfq_slice_shift.sdc``
+     - ``write_sdc`` after the project's constraints were read in that mode on
+       the routed clock tree and the SPEF above
+     - SS and FF, as the flow reads them
+
+The kit has one set of extraction rules, so there is one SPEF, and it serves
+every corner. There are no separate maximum and minimum RC corners.
+
+Each timing model is written in a session that has read only that corner's
+cell libraries and the macros' typical views. With several corners loaded, the
+fast model would get the slow corner's clock-to-output and hide hold misses at
+the top. The constraints for the models leave out the ports' driving cells,
+because a driving cell on the clock port would be counted into every arc.
+
+``make check-views`` repeats the check on ``build/views``. It fails when a view
+is missing or empty, when a port of the netlist has no pin in the abstract,
+the SPEF or a model, when the abstract has no power or ground pin, when an
+output or a used input has no arc in a model, when a mode's SDC creates no
+clock on a clock pin of the models, and when a model's clock-to-output is not
+below that of the next slower corner. ``make check-views-cases`` shows it
+refusing four damaged copies: an empty SPEF, an abstract without
+``enq_valid``, a fast model without arcs and a fast model of the slow corner.
+
+Ports and budgets
+-----------------
+
+The SDC budgets count from the mean clock arrival at the block's registers.
+In the SDC views this appears as ``-reference_pin`` on the clock pin of the
+register nearest that mean, so a top that times the block flat gets the
+budgets that the block was closed to. Every input is driven by
+``BUFx4_ASAP7_75t_R`` and every output carries 4 fF. Delays are in ps, and
+every minimum input and output delay is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge, layer
+     - Clock
+     - Input delay, max
+     - Output delay, max
+   * - Enqueue link
+     - ``enq_valid``, ``enq_data[25:0]`` in, ``enq_ready`` out
+     - West, M4
+     - ``core_clk``
+     - 360
+     - 360
+   * - Credit link
+     - ``crd_valid``, ``crd_engine[2:0]`` in, ``crd_ready`` out
+     - East, M4
+     - ``core_clk``
+     - 455
+     - 455
+   * - Decision link
+     - ``dec_ready`` in, ``dec_valid``, ``dec_engine[2:0]``,
+       ``dec_queue[7:0]`` out
+     - East, M4
+     - ``core_clk``
+     - 455
+     - 455
+   * - AHB-Lite slave
+     - ``ahb_hsel``, ``ahb_haddr[15:0]``, ``ahb_htrans[1:0]``,
+       ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``,
+       ``ahb_hready`` in, ``ahb_hreadyout``, ``ahb_hresp``,
+       ``ahb_hrdata[31:0]`` out
+     - South, M5
+     - ``fab_clk``
+     - 1000
+     - 1000
+   * - Scan, chains 0 to 14
+     - ``scan_in[14:0]`` in, ``scan_out[14:0]`` out
+     - North, M5
+     - ``core_clk``
+     - 181 in function, 2000 in shift
+     - 181 in function, 2000 in shift
+   * - Scan, chain 15
+     - ``scan_in[15]`` in, ``scan_out[15]`` out
+     - North, M5
+     - ``fab_clk``
+     - 500 in function, 2000 in shift
+     - 500 in function, 2000 in shift
+   * - Scan enable
+     - ``scan_en`` in
+     - North, M5
+     - 
+     - Held at 0 in function, 1 in shift
+     - 
+   * - Core clock and reset
+     - ``core_clk``, ``core_rst_n`` in
+     - North, M5
+     - 
+     - 
+     - 
+   * - Fabric clock and reset
+     - ``fab_clk``, ``fab_rst_n`` in
+     - South, M5
+     - 
+     - 
+     - 
+
+Each signal pin is a 24 nm by 84 nm shape on the block's edge.
+``ahb_htrans[0]`` and ``ahb_hwdata[31:16]`` drive nothing inside the block,
+because the slave needs only ``HTRANS[1]`` and no register is wider than 16
+bits, so they have no arcs in the models. They are still pins of the
+abstract, and the top can connect them to the bus as usual.
+
+Timing models
+-------------
+
+The models are written in function mode. Their arcs count from the clock edge
+at the block's clock pin, so they contain the block's own insertion delay.
+This is why the inputs need long hold times and the outputs come late. A top
+that clocks the neighbouring registers at about that insertion delay, as the
+budgets assume, sees the budgets as the SDC states them.
+
+The arcs carry no on-chip variation derate. The block is closed with 0.95
+early and 1.05 late on cells and wires (0.90 and 1.10 on the macros), and the
+top should put its own derate on the slice's instance. In the TT model
+``enq_ready`` leaves 411.0 ps after the clock pin (no clock transition,
+4 fF). Flat timing of the routed block gives 410.8 ps without the derate and
+431.3 ps with it.
+
+The table gives the worst figure over each group's bits, read from the models
+at 20 ps on clock and data and at the 4 fF load. Setup and hold are the
+models' constraints at the input, and clock-to-output gives the latest and the
+earliest arc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Figure (ps)
+     - SS
+     - TT
+     - FF
+   * - ``enq_valid``, ``enq_data``
+     - ``core_clk``
+     - Setup, hold
+     - 98.2, 167.4
+     - 45.4, 133.3
+     - 19.4, 116.2
+   * - ``enq_ready``
+     - ``core_clk``
+     - Clock to output, latest and earliest
+     - 582.8, 501.7
+     - 413.8, 371.4
+     - 318.9, 293.6
+   * - ``crd_valid``, ``crd_engine``
+     - ``core_clk``
+     - Setup, hold
+     - 15.8, 157.7
+     - -7.0, 126.8
+     - -17.2, 112.0
+   * - ``crd_ready``
+     - ``core_clk``
+     - Clock to output, latest and earliest
+     - 545.4, 460.2
+     - 392.3, 333.7
+     - 305.9, 260.6
+   * - ``dec_ready``
+     - ``core_clk``
+     - Setup, hold
+     - 45.5, 155.1
+     - 17.2, 125.3
+     - 3.7, 112.3
+   * - ``dec_valid``, ``dec_engine``, ``dec_queue``
+     - ``core_clk``
+     - Clock to output, latest and earliest
+     - 558.8, 444.2
+     - 401.2, 321.5
+     - 311.9, 250.8
+   * - AHB inputs
+     - ``fab_clk``
+     - Setup, hold
+     - 495.2, 27.9
+     - 318.6, 25.9
+     - 223.7, 22.9
+   * - AHB outputs
+     - ``fab_clk``
+     - Clock to output, latest and earliest
+     - 327.9, 207.6
+     - 224.6, 145.6
+     - 166.3, 110.0
+   * - ``scan_in[14:0]``
+     - ``core_clk``
+     - Setup, hold
+     - -24.5, 176.4
+     - -35.7, 140.0
+     - -43.0, 120.5
+   * - ``scan_out[14:0]``
+     - ``core_clk``
+     - Clock to output, latest and earliest
+     - 591.4, 437.6
+     - 414.5, 315.8
+     - 319.2, 246.3
+   * - ``scan_in[15]``
+     - ``fab_clk``
+     - Setup, hold
+     - 57.9, 1.9
+     - 33.4, 7.8
+     - 17.7, 12.6
+   * - ``scan_out[15]``
+     - ``fab_clk``
+     - Clock to output, latest and earliest
+     - 334.1, 310.9
+     - 228.9, 216.4
+     - 169.8, 161.8
+
+The models were written without driving cells, so only the top's own drivers
+count. The pins load the top with at most 5.4 fF on signals and 2.5 to 3.0 fF
+on the clocks.
+
+Clocks and resets
+-----------------
+
+``core_clk`` enters at the north edge and ``fab_clk`` at the south edge. The
+two are asynchronous, and they meet only in the block's own crossing, whose
+bounds are inside the SDC. Neither clock needs a relation to the other at the
+top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period, function and shift
+     - Uncertainty, setup and hold
+     - Insertion in the models, SS
+     - TT
+     - FF
+     - Minimum period in the models, SS, TT, FF
+   * - ``core_clk``
+     - 909 ps, 10 ns
+     - 27 ps, 8 ps
+     - 237.5 to 292.1 ps
+     - 176.7 to 219.1 ps
+     - 142.4 to 179.5 ps
+     - 892.5, 696.4, 604.2 ps
+   * - ``fab_clk``
+     - 2.5 ns, 10 ns
+     - 75 ps, 8 ps
+     - 73.2 to 80.4 ps
+     - 55.6 to 62.1 ps
+     - 45.4 to 51.2 ps
+     - 761.8, 527.0, 397.0 ps
+
+The insertion is the models' shortest and longest clock tree path for a rising
+edge at 20 ps, without derate. The minimum period is the block's own, with its
+derates and uncertainty, so at SS the core has 16.5 ps to spare at 909 ps.
+The top's tree should reach the neighbours of each link at about the core
+clock's insertion, so that the budgets above hold.
+
+``core_rst_n`` (north) and ``fab_rst_n`` (south) are active low, asserted
+asynchronously and released through synchronizers inside the block. The SDC
+bounds each by one period of its clock from the pin and gives it no hold
+check. In the models each reset shows as a setup arc to its clock and as
+combinational arcs to the outputs that it forces low: ``core_rst_n`` to
+``enq_ready``, ``crd_ready`` and ``dec_valid`` (188.6 to 208.7 ps at SS), and
+``fab_rst_n`` to ``ahb_hreadyout`` (159.7 ps at SS). Each reset must be held
+low for at least 8 ns.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are pins on M9, nine straps each, 1.6 um wide at a
+21.6 um pitch. Each ``VSS`` strap lies 1.0 um west of a ``VDD`` strap, and
+all run north to south from 2.151 um to 128.529 um. The supply is fed at
+these M9 pins, so the top must connect every strap. Below them the grid has M8 straps of the same width and pitch, M7 at
+10.8 um, M6 and M5 at 5.4 um, and rails on M1 and M2 along the rows. The
+macros' M4 supply pins are crossed by M5 straps at 2.16 um. The abstract
+obstructs M8 and M9 only at the grid's straps, so the top may route over the
+block on those layers between them.
+
+Scan
+----
+
+The block has 16 chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14
+shift on ``core_clk`` and chain 15 on ``fab_clk``. In shift mode ``scan_en``
+is 1 and both clocks run at 10 ns. The scan flip-flop has only an inverted
+output, so a chain may invert, and the reset synchronizers are on no chain.
+In function mode ``scan_en`` must be held at 0, and the scan ports keep a
+fifth of their clock's period (181 ps on the core chains, 500 ps on chain 15).
+
+There is no shift-mode model. The scan inputs and outputs have arcs in the
+function models, because the scan flip-flop's checks on its scan input do not
+depend on ``scan_en``, so those arcs also hold in shift. ``scan_en`` itself
+has no arc, because it is a constant in each mode. Inside the block it drives
+a buffer tree.
+
+Memories
+--------
+
+Each engine has two ``fakeram7_128x64`` banks for its queue state and two
+``fakeregfile_128x64`` files for its bucket heads and tails, 12 macros in
+all, as the memory release note (Williwaw-SFQ memory release) describes. The
+kit has typical views only for them, so every corner reads the typical view,
+and the SDC derates the macros by 10% at every corner.
+
+Every figure that rests on a macro's timing is therefore an estimate, such as
+the minimum periods above and the block's internal slack. No port arc passes
+through a macro. The only paths from a port to a macro pin are the clock's,
+and no macro pin reaches an output, so the port figures do not rest on the
+macros' views.
+
+The kit's macro layouts are empty, so the GDS holds the macros as empty cells
+at their places. The real memories must be merged into it before DRC and LVS
+of the chip.
+
+What the views leave out
+------------------------
+
+* On-chip variation derates. The top applies its own, as described under
+  Timing models.
+* Exceptions with ``-through`` or ``-to``. ``write_timing_model`` leaves them
+  out and warns that a model may then be too tight. In this block they bound
+  only the internal crossing, so no port arc is affected.
+* A shift-mode model, and any power or leakage data in the models.
+* Separate RC corners. The SPEF is the one extraction of the kit's only rules.
+* The macros' layouts, as described under Memories.
+* Fill and tap cells, which only the GDS holds.
+* Antenna data in the abstract. ASAP7 has no antenna rules.
+
+The abstract also lists the threshold-voltage implant layers among its
+obstructions. The constraint views name internal register pins in their
+``-reference_pin`` options, so they apply only where the block's netlist is
+read, as in flat timing.
