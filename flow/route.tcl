@@ -52,6 +52,11 @@ write_def $::env(RESULTS_DIR)/5_2_route.def
 
 # timing on the extracted wires
 extract_parasitics -ext_model_file $::kit_rcx_rules
+# Extraction fills the first corner only, and the fast corner would be timed without wires.
+write_spef $::env(RESULTS_DIR)/5_2_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route.spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
