@@ -81,3 +81,49 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
 
+
+# Inputs that the specification defines and the slice has no use for
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]",
+         "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]",
+         "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "HTRANS[0] only tells SEQ from NONSEQ, which the slave treats alike, and no register is wider than 16 bits"
+
+# clock domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_rst_sync.sync_stage1", "u_core_rst_sync.sync_stage2"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_fab_rst_sync.sync_stage1", "u_fab_rst_sync.sync_stage2"]
+modes = ["func"]
+reason = "fabric reset pin, asserted asynchronously and released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_rst_sync.sync_stage2", "u_fab_rst_sync.sync_stage2"]
+modes = ["func"]
+reason = "each domain's released reset enters the other domain only through a two-flop synchronizer in the register crossing"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_sync.req_toggle", "u_cfg_sync.ack_toggle", "u_cfg_sync.core_busy"]
+reason = "request and acknowledge toggles of the register crossing, and the core's busy level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_sync.held_write", "u_cfg_sync.held_addr", "u_cfg_sync.held_wdata"]
+to = ["u_cfg_sync.core_write", "u_cfg_sync.core_addr", "u_cfg_sync.core_wdata"]
+reason = "held by the fabric half from its request until the acknowledge, and copied when the synchronized request toggle is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_sync.answer_rdata", "u_cfg_sync.answer_error"]
+to = ["u_cfg_sync.fab_rdata_q", "u_cfg_sync.fab_error_q"]
+reason = "held by the core half from its acknowledge, and copied when the synchronized acknowledge toggle is seen"
