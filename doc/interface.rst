@@ -2,7 +2,7 @@ Williwaw-SFQ slice interface
 ============================
 
 The slice ``sfq_slice`` holds ``ENGINES`` start-time fair queuing engines
-(4 by default, 2 to 4 accepted) behind one dispatcher. Each engine schedules
+(3 by default, 2 to 4 accepted) behind one dispatcher. Each engine schedules
 the 256 subscriber-group queues of one access port. The packet buffer manager
 sends enqueue events, the parent port shaper sends credits, and the slice
 answers each credit with a decision that names the queue to send from. Software
@@ -130,7 +130,7 @@ through the slice.
 The link contract is part of the interface: the buffer manager sends each
 engine at most one enqueue event every 4 cycles, and the shaper sends each
 engine at most one credit every 4 cycles. The links themselves carry one
-transfer a cycle, so with four engines both can be busy in every cycle. A burst
+transfer a cycle, so both would be busy in every cycle only with four engines. A burst
 that breaks the contract is still accepted, through a skid buffer for each
 engine and the link's ready, and nothing is lost. Its latency is then counted
 from the cycle in which the engine could take it.

@@ -31,3 +31,5 @@ route_first,ee363fb,4_cts,13.1,0,10.0,,,15941,73918,three engines; core_clk 283.
 route_first,ee363fb,5_1_grt,12.8,0,10.4,0,,16035,75131,one gcell edge one track over the derated capacity and none short of tracks; 3.8% SLVT; 27 s 1.8 GB
 route_first,ee363fb,5_2_route,83.9,0,-29.2,,0,16035,75131,router's own timer on its extraction; no antenna rules on ASAP7; 31 s 1.8 GB
 route_first,ee363fb,6_final,23.0,0,9.2,,0,16035,75131,slack by sign-off at SS and FF; clock check 275.9-315.2 ps at SS with skew 39.3 ps; clock slew 48.4 ps at TT; GDS merged with empty macro cells
+signoff_second,a1ee5ec,6_final,23.0,0,9.2,,0,16087,75788,whole sign-off in both modes at SS TT FF; all checks pass but structure and crossings (entries added in bbb18eb and passed on the same layout); IR 2.64%; 90.0 mW
+flow_report_corners,43be876,6_final,16.5,0,9.9,,0,16087,75736,same layout; the flow's report now times the fast corner on extracted wires (was -19.4 ps hold without them)

@@ -12,37 +12,43 @@ runs/engine_count.rst).
 
 ![Placed layout](doc/layout.png)
 
-The design is **not signed off**. The status and the open items are below and
-in `signoff/pending`.
+The design is **not signed off** yet. The status is below, and open items are
+listed in `signoff/pending`.
 
 ## Targets and results
 
-Figures are from the first whole sign-off run (runs/signoff_first.rst; layout
-of commit 1a40e50) and the testbench's runs in sign-off (commit 80de413).
+Figures are from the second whole sign-off run (runs/signoff_second.rst) on
+the layout and configuration of commit a1ee5ec, in both modes at SS, TT and
+FF. That run passed every check but structure and crossings, whose entries
+were added in commit bbb18eb and passed on the same layout with `--only`.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV, 27 ps uncertainty | 909 ps, slack >= 0 | +31.8 ps | met |
+| Core clock, setup at SS with 5% OCV, 27 ps uncertainty | 909 ps, slack >= 0 | +23.0 ps | met |
 | Fabric clock | 2.5 ns | met (slack check passed) | met |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +9.5 ps (sign-off); -29.2 ps in the router's own report | met at sign-off |
-| Shift mode, both clocks at 10 ns | slack >= 0 | setup +7.69 ns, hold +9.5 ps | met |
-| Core insertion delay at SS | <= 380 ps | 226 ps mean, 44.8 ps skew | met |
-| Clock-pin slew at TT | <= 60 ps | 46.6 ps | met |
+| Hold at TT and FF, 8 ps uncertainty | slack >= 0 | +17.0 ps, +9.2 ps | met |
+| Shift mode, both clocks at 10 ns | slack >= 0 | setup +7.63 ns, hold +9.2 ps | met |
+| Core clock insertion at SS | <= 380 ps | 265.7 ps mean; 272.8 to 311.6 ps by `make check-clock` | met |
+| Clock skew, port skew | | 36.8 ps, 20.1 ps | |
+| Clock-pin slew at TT | <= 60 ps | 48.4 ps | met |
 | Credit to decision | <= 6 cycles | 5 | met |
 | Enqueue to searchable | <= 8 cycles | 6 | met |
 | Decision and enqueue interval | 4 cycles | 4.0, 4.0 | met |
-| Port budgets (360, 455, 1,000 ps) | as locked | constraints pass; port skew 27 ps | met |
-| Outline 1.5:1, 63% starting utilization | 1.5:1, 63% | 196.0 x 130.7 um, 63.1% at floorplan, 66.9% final | met |
+| Port budgets (360, 455, 1,000 ps) | as locked | constraints and electrical checks pass | met |
+| Outline 1.5:1, 63% starting utilization | 1.5:1, 63% | die 196.02 x 130.68 um (25,616 um2), core 23,978 um2; 67.1% final | met |
 | Signal layers M1 to M7, supply on M8 and M9 | | routing check passed | met |
-| SLVT share | <= 28% | 3.8% | met |
-| Static IR drop at 1.5 mW a macro | <= 3% | not measured yet (final netlist did not read) | open |
+| SLVT share | <= 28% | 2.5% (`make check-vt`) | met |
+| Static IR drop at 1.5 mW a macro, fed at the M9 pins | <= 3% | 2.64% (18.5 mV), estimate | met |
+| Power at TT, function workload | | 90.0 mW (macros 72.9 mW), estimate | |
 | Router violations, DRC, LVS | 0 | 0, 0 beyond stock classes, pass | met |
+| Equivalence with the synthesized netlist and the RTL | pass | pass (rtl: 72 of 49,791 points by random cycles) | met |
+| Gate-level simulation, crossings, structure | pass | pass | met |
 | No 256x64 macro | none | none (make check-release) | met |
-| Coverage, lines and branches | >= 90% | 99.6%, 99.4% | met |
-| Mutants, all and control | >= 85%, >= 70% | 90% (27 of 30), 90% (18 of 20) | met |
-| Equivalence, structure, crossings, power | pass | final netlist did not read at that run (fixed since, not rerun) | open |
+| Coverage, lines and branches | >= 90% | 99.9%, 99.7% | met |
+| Mutants, all and control | >= 85%, >= 70% | 90%, 90% | met |
 
-The open items are listed with their causes in `signoff/pending`.
+The slice is not signed off: no whole run has yet given SIGNOFF PASS.
+`signoff/pending` lists what is open.
 
 ## Building
 
@@ -57,7 +63,8 @@ The open items are listed with their causes in `signoff/pending`.
 | `make route`, `make finish` | clock tree, routing, fill, GDS |
 | `make bench` | the testbench runs in the simulator |
 | `make model` | the Murphi ordering models (outside CI) |
-| `make signoff` | the whole flow from a clean build and the sign-off command |
+| `make views` | the hand-off views in `build/views` (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC for both modes); see `doc/integration.rst` |
+| `make signoff` | the whole flow from a clean build, the project's own checks and the sign-off command |
 
 `build/` should be a link to a scratch folder; nothing under it is committed.
 
@@ -74,6 +81,7 @@ The slice is one flat level, so flat timing across a hierarchy does not apply.
 
 - `doc/plan.rst`: the specification, with budgets, clocks and floorplan
 - `doc/interface.rst`: ports, link contract, register map, resets
+- `doc/integration.rst`: the hand-off views and what chip integration needs
 - `doc/engine.rst`: the engine's pipeline cycle by cycle
 - `doc/ordering.rst`: the Murphi models
 - `doc/verification.rst`: the testbench and its runs
