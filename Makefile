@@ -20,7 +20,7 @@ help:
 
 # Continuous integration, in about half an hour: the sign-off's source checks, mutants and coverage, the memory
 # release, the flow at full size through detailed routing, its early sign-off, the project's own checks,
-# and equivalence of the routed netlist with the RTL.
+# the hand-off views and their check, and equivalence of the routed netlist with the RTL.
 .PHONY: ci ci-bench ci-release ci-flow ci-early ci-checks ci-eqcheck check-flow check-flow-cases signoff
 ci: ci-bench ci-flow ci-release ci-early ci-checks ci-eqcheck
 
@@ -35,7 +35,8 @@ ci-early: $(BUILD)/pnr/3_place.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/pnr/3_place.def --out $(BUILD)/signoff/early
 
 ci-checks: check-floorplan check-floorplan-cases check-vt check-vt-cases check-outline check-outline-cases \
-           check-clock check-clock-cases check-scan-shift check-scan-shift-cases check-flow-cases xcheck
+           check-clock check-clock-cases check-scan-shift check-scan-shift-cases check-flow-cases xcheck \
+           views check-views-cases
 
 ci-eqcheck: $(BUILD)/pnr/6_final.odb
 	$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(BUILD)/pnr/6_final.v EQCHECK_NAME=eqcheck_final
