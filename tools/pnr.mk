@@ -37,7 +37,7 @@ check-floorplan-cases: $(PNR_DIR)/$(CHECK_STAGE).odb $(PNR_DIR)/2_scan_swap.odb
 	@echo "check-floorplan-cases: passed, the moved pin was refused"
 
 # The view draws no cell at 800 pixels across, so the picture is drawn larger and scaled down.
-PICTURE_STAGE ?= 3_place
+PICTURE_STAGE ?= 6_final
 picture: $(PNR_DIR)/$(PICTURE_STAGE).odb
 	mkdir -p $(PNR_DIR)/gui && chmod 700 $(PNR_DIR)/gui
 	PICTURE_DEF=$(PNR_DIR)/$(PICTURE_STAGE).def PICTURE_FILE=$(PNR_DIR)/$(PICTURE_STAGE).png PICTURE_WIDTH=2400 \
