@@ -10,7 +10,7 @@ Software sets weights and bucket granularity over AHB-Lite. The slice
 SRAM macros (the size rule of the specification picks three; see
 runs/engine_count.rst).
 
-![Placed layout](doc/layout.png)
+![Final layout, cells coloured by unit](doc/layout.png)
 
 The design is **not signed off** yet. The status is below, and open items are
 listed in `signoff/pending`.
