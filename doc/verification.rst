@@ -44,6 +44,14 @@ decision separates them. AHB weight writes land somewhere between their
 address phase and their response, less the two-flop crossings, and are placed
 the same way against tags of their queue.
 
+An event is a duplicate when its queue is backlogged at its take, and the
+backlog bit clears only when the pop commits. So the model compares the take
+cycle with the commit cycle of the queue's last pop, and an event taken in
+that cycle or before it is dropped and counted. A weight write that lands on
+a word with a parity error counts the error and repairs the word. A
+granularity write rounds V down to the new bucket size and moves ``cur`` to
+``(V >> g) mod 1024``.
+
 .. list-table:: Offsets tried, in core cycles
    :header-rows: 1
 
@@ -68,6 +76,9 @@ the same way against tags of their queue.
    * - Pop of a held credit
      - List write that makes a queue searchable
      - 0 to 2
+   * - Commit of a pop (its queue's backlog bit clears)
+     - Pop
+     - 2
 
 When the engine description states the offsets, the window shrinks to that
 one set (``+offsets=TAKE,TAG,LISTWRITE,HELD`` fixes it for a run). Each run
@@ -152,8 +163,18 @@ and both resets active low. Each run ends with ``BENCH PASS`` or
        buffer while dec_ready is low, five queues a round in one bucket,
        chosen so that each buffer entry carries every queue bit at 1 and at
        0 (queues 255, 254, 253, 251, 247, then 0, 1, 2, 4, 8, each set twice
-       in rotated order).
-     - R5
+       in rotated order). Next, on every engine, a pop moves to a queue two
+       buckets on while another queue, whose tag was taken before the move,
+       is filed further on in the next cycle, and a second credit sent right
+       behind the first pops that queue three cycles after the move. The
+       queue lies 0x155 or 0x2AA buckets beyond the first, so every distance
+       bit is 1 once and 0 once, and its enqueue edge runs over the four
+       edges that can file it right after the move. ``VIRTUAL_TIME`` is read
+       after each trial. The run ends with a requeue sent around its own
+       decision, 1 cycle before to 3 cycles after the credit: it must be a
+       duplicate when taken up to the cycle in which the pop commits, and is
+       filed after that.
+     - R5, the fill records, the commit-cycle duplicate
    * - ``+test=review``
      - R1: a ``new`` enqueue at each offset from -4 to 3 cycles around the pop
        that moves to a later bucket, served before the queues further on. R2:
@@ -165,7 +186,15 @@ and both resets active low. Each run ends with ``BENCH PASS`` or
        services. R8: inverse weight 1 with 64-byte packets against a
        competitor, a weight-0 write. R9: one queue a bucket with credits
        every 4 cycles. R12 and R13 (parity injected, counted, recovered).
-     - R1, R2, R3, R4, R8, R9, R12, R13
+       After R12, with virtual time moved and the calendar empty, g goes
+       from 0 to 8 and then to 3, and after each write V is read and a probe
+       queue requeues five buckets on, so the pop that reaches it moves V by
+       five buckets from the new ``cur``. After R13, a weight write lands on
+       a word stored with bad parity: it must answer OKAY, count the error
+       with its queue, and leave a good word whose weight and finish tag the
+       next event uses.
+     - R1, R2, R3, R4, R8, R9, R12, R13, granularity after V moved, weight
+       write over a parity error
    * - ``+test=cases``
      - S1: g = 8, increments 1,000 and 100,000, about 100 services of each
        small queue between two of the large one. S2: a requeue into a nearer
@@ -188,7 +217,13 @@ and both resets active low. Each run ends with ``BENCH PASS`` or
        ``new``: the odd ones must start at their tags, and the even ones,
        whose tags look a few buckets ahead but are three epochs old, at V.
        A duplicate of every listed queue follows, and ``DUPLICATE_DROPS``
-       must count all 256.
+       must count all 256. After a second core reset, drivers take V to the
+       last bucket of epoch 2, where a tag of 0 lies 1,025 buckets ahead, and
+       each of queues 0 to 251 requeues there, clamped a turn ahead, writing
+       a tag 8,191 past the turn. Serving them takes V into epoch 3, and a
+       driver takes it to the first bucket of the next turn. Each queue
+       then comes back as ``new`` with a tag two epochs old and one bucket
+       ahead, where it must start, and the first queue's finish tag is read.
      - M1, the models' cases, the epoch rule, links and duplicates for every
        queue
    * - ``+test=resets +seed=1``, ``+seed=2``, each with
@@ -281,17 +316,80 @@ Plusargs
    * - ``+skip_reset``
      - Apply no reset (the X check's bad input)
 
-Mutants that change nothing stated
-----------------------------------
+Mutants
+-------
+
+Sign-off draws its mutants from the RTL, and a survivor gets a sharper test
+here, never a change to the design. Each run below was also seen to fail
+with the mutant applied by hand to a copy of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Mutant
+     - What it changes at the ports
+     - Killed by
+   * - ``moved_distance_q`` bit 4 held at 0 (``sfq_blist``, engine 2)
+     - An event filed in the cycle after a move keeps a fill record whose
+       distance, counted from the new ``cur``, loses 16 buckets. A pop
+       three cycles after the move takes the event from that record and
+       sets V 16 buckets short.
+     - ``+test=errors``, the back-to-back credits after a move
+       (``VIRTUAL_TIME`` read back)
+   * - The epoch shift condition inverted for the previous mark of queue 35
+       (engine 0) or the before-previous mark of queue 18 (engine 2)
+       (``sfq_tag``)
+     - The mark moves on in every cycle without a shift, so a tag written
+       two epochs ago loses its age, and a ``new`` event that should start
+       at that tag starts at V.
+     - ``+test=models``, the marks two epochs old, for queues 0 to 251 of
+       every engine
+
+Two survivors stand, because nothing that the interface states can tell
+them from the design.
 
 After a fabric reset the slave holds ``ahb_hreadyout`` low for three edges
 more than the interface document requires, until its copy of the core's busy
 flag carries a value taken after the reset. A mutant that shortens this wait
-to one edge still keeps ``ahb_hreadyout`` low from the pin's release until
-the synchronized reset follows, which is all that the interface states. With
-that mutant in place the resets runs still see an access in the first cycle
-after each fabric reset wait and then be served correctly, so the bench does
-not pin the length of the wait.
+to one edge (bit 1 of the count's increment inverted in ``sfq_ahb``) still
+keeps ``ahb_hreadyout`` low from the pin's release until the synchronized
+reset follows, which is all that the interface states. At that edge both
+synchronizers already hold values taken after the reset, so an access in the
+first cycle after the reset waits a little less and is then served correctly.
+The interface bounds no wait state of the slave, so the bench does not pin
+the length of this one.
+
+The other mutant sets the previous-epoch mark of queue 240 (engine 0) along
+with its current mark when its tag is written. The current mark takes
+precedence in every lookup, in the shift cycle too. After one shift the
+stray bit sits in the before-previous mark beside a set previous mark, which
+again takes precedence, and the next shift overwrites it. No lookup can
+therefore see it, and every sequence of writes and shifts gives the same
+start tags as the design.
+
+Known miss
+----------
+
+The errors run fails on the present RTL at the requeue sent around its own
+decision, on every engine. A requeue sent one edge after its queue's credit
+is taken by the engine in the cycle in which that queue's pop commits, and
+the interface requires it to be dropped and counted as a duplicate. The
+engine files it instead. Its duplicate test (``sfq_tag``, the ``duplicate``
+term) reads the backlog bit in the read stage, the cycle after the take, and
+by then the commit has cleared the bit. On engine 0 the credit transfers at
+core edge 5389 and the requeue at 5390, and the take and the commit both
+fall in the cycle that ends at edge 5392:
+
+.. code-block:: text
+
+   CHECK FAILED errors: engine 0 offset 0x010 read  0x2, reference:  0x3
+   (scoring of this engine stops until the next core reset) (core edge 5433)
+
+The engine then holds the queue backlogged where the reference does not, so
+the trials that follow on that engine are not scored. Requeues sent up to
+the credit's own edge are dropped, and one sent three edges later is filed,
+as the interface states.
 
 What is not covered
 -------------------
@@ -301,9 +399,3 @@ What is not covered
 * Only the engine count that the design is built with is simulated, because
   the bench does not override parameters.
 * Shift mode and the scan ports are left to the scan shift simulation.
-* A granularity write after virtual time has moved leaves the current bucket
-  open in the specification, so every run sets g only at V = 0.
-* A weight write to a queue whose word has a parity error has no stated
-  outcome, so no run does one.
-* A decision and an enqueue of the same queue at one edge are never sent,
-  because the interface does not say whether the queue is backlogged then.
