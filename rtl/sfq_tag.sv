@@ -78,13 +78,21 @@ module sfq_tag (
     event_new    <= enq_new;
   end
 
+  // An event taken in its queue's commit cycle finds the backlog bit already cleared at k + 1, so the
+  // match is kept here and the event is still dropped as a duplicate, as the interface states.
+  logic take_at_commit;
+
+  always_ff @(posedge event_clk) begin
+    take_at_commit <= backlog_clear && backlog_clear_queue == enq_queue;
+  end
+
   // drops and backlog, k + 1
   logic [255:0] backlog;
   logic         duplicate;
   logic         zero_length;
   logic         keep;
 
-  assign duplicate      = backlog[read_queue];
+  assign duplicate      = backlog[read_queue] || take_at_commit;
   assign zero_length    = event_length == '0;
   assign keep           = read_valid && !duplicate && !zero_length;
   assign drop_zero      = read_valid && zero_length;
