@@ -368,28 +368,24 @@ again takes precedence, and the next shift overwrites it. No lookup can
 therefore see it, and every sequence of writes and shifts gives the same
 start tags as the design.
 
-Known miss
-----------
+Event in its decision's commit cycle
+------------------------------------
 
-The errors run fails on the present RTL at the requeue sent around its own
-decision, on every engine. A requeue sent one edge after its queue's credit
-is taken by the engine in the cycle in which that queue's pop commits, and
-the interface requires it to be dropped and counted as a duplicate. The
-engine files it instead. Its duplicate test (``sfq_tag``, the ``duplicate``
-term) reads the backlog bit in the read stage, the cycle after the take, and
-by then the commit has cleared the bit. On engine 0 the credit transfers at
-core edge 5389 and the requeue at 5390, and the take and the commit both
-fall in the cycle that ends at edge 5392:
+The errors run sends a requeue one edge after its queue's credit, so that the
+engine takes it in the cycle in which that queue's pop commits. The interface
+requires it to be dropped and counted as a duplicate. Before commit 0b2d9a8
+the engine filed it: its duplicate test read the backlog bit in the cycle after the
+take, and by then the commit had cleared the bit. The run failed on every
+engine:
 
 .. code-block:: text
 
    CHECK FAILED errors: engine 0 offset 0x010 read  0x2, reference:  0x3
    (scoring of this engine stops until the next core reset) (core edge 5433)
 
-The engine then holds the queue backlogged where the reference does not, so
-the trials that follow on that engine are not scored. Requeues sent up to
-the credit's own edge are dropped, and one sent three edges later is filed,
-as the interface states.
+Commit 0b2d9a8 registers the match of the take with the commit alongside the
+event, and the run now passes. Requeues sent up to the credit's own edge are
+dropped, and one sent three edges later is filed, as the interface states.
 
 What is not covered
 -------------------
