@@ -4,7 +4,7 @@ Williwaw-SFQ slice integration notes
 The slice ``sfq_slice`` is a hard block of three start-time fair queuing
 engines behind one dispatcher, with an AHB-Lite slave for configuration. It is
 placed and routed flat on ASAP7, 196.02 um wide and 130.68 um high, with
-75,800 instances in its netlist, 12 of them SRAM macros. The core runs at
+74,600 instances in its netlist, 12 of them SRAM macros. The core runs at
 909 ps and the AHB slave at 2.5 ns on a clock of its own. Signals are routed on
 M2 to M7 and the supply grid reaches M9, where the block's supply pins are.
 
@@ -14,13 +14,13 @@ derivation of the budgets in the specification (Williwaw-SFQ specification,
 section Timing budgets).
 
 Every figure below was read from the views of the layout of commit
-``a1ee5ec``, built by ``make views``.
+``056bf70``, built by ``make views``.
 
 Views
 -----
 
 ``make views THREADS=4`` writes the views into ``build/views`` from the
-flow's final database, ``build/pnr/6_final.odb``, in about 70 s and under
+flow's final database, ``build/pnr/6_final.odb``, in about 80 s and under
 1.2 GB. Each view is written again only when the content of the database, the
 views script, the kit or the constraints changes. The same target then checks
 the views and writes their SHA-256 sums into ``sfq_slice.sha256``.
@@ -50,7 +50,7 @@ the views and writes their SHA-256 sums into ``sfq_slice.sha256``.
    * - Parasitics
      - ``sfq_slice.spef``
      - ``extract_parasitics`` with the kit's extraction rules, then
-       ``write_spef`` (77,149 nets)
+       ``write_spef`` (75,918 nets)
      - Every corner
    * - Timing models
      - ``sfq_slice_SS.lib``, ``sfq_slice_TT.lib``, ``sfq_slice_FF.lib``
@@ -177,9 +177,9 @@ budgets assume, sees the budgets as the SDC states them.
 The arcs carry no on-chip variation derate. The block is closed with 0.95
 early and 1.05 late on cells and wires (0.90 and 1.10 on the macros), and the
 top should put its own derate on the slice's instance. In the TT model
-``enq_ready`` leaves 411.0 ps after the clock pin (no clock transition,
-4 fF). Flat timing of the routed block gives 410.8 ps without the derate and
-431.3 ps with it.
+``enq_ready`` leaves 412.1 ps after the clock pin (no clock transition,
+4 fF). Flat timing of the routed block gives 413.5 ps without the derate and
+434.2 ps with it.
 
 The table gives the worst figure over each group's bits, read from the models
 at 20 ps on clock and data and at the 4 fF load. Setup and hold are the
@@ -198,75 +198,75 @@ earliest arc.
    * - ``enq_valid``, ``enq_data``
      - ``core_clk``
      - Setup, hold
-     - 98.2, 167.4
-     - 45.4, 133.3
-     - 19.4, 116.2
+     - 101.5, 148.0
+     - 48.6, 122.6
+     - 23.7, 108.3
    * - ``enq_ready``
      - ``core_clk``
      - Clock to output, latest and earliest
-     - 582.8, 501.7
-     - 413.8, 371.4
-     - 318.9, 293.6
+     - 569.8, 458.9
+     - 417.3, 333.7
+     - 329.7, 260.6
    * - ``crd_valid``, ``crd_engine``
      - ``core_clk``
      - Setup, hold
-     - 15.8, 157.7
-     - -7.0, 126.8
-     - -17.2, 112.0
+     - -5.6, 166.5
+     - -17.2, 128.2
+     - -21.0, 109.5
    * - ``crd_ready``
      - ``core_clk``
      - Clock to output, latest and earliest
-     - 545.4, 460.2
-     - 392.3, 333.7
-     - 305.9, 260.6
+     - 571.2, 431.5
+     - 421.3, 312.8
+     - 336.4, 244.4
    * - ``dec_ready``
      - ``core_clk``
      - Setup, hold
-     - 45.5, 155.1
-     - 17.2, 125.3
-     - 3.7, 112.3
+     - 24.2, 174.2
+     - 6.1, 132.0
+     - 1.0, 111.4
    * - ``dec_valid``, ``dec_engine``, ``dec_queue``
      - ``core_clk``
      - Clock to output, latest and earliest
-     - 558.8, 444.2
-     - 401.2, 321.5
-     - 311.9, 250.8
+     - 562.2, 415.1
+     - 414.8, 299.5
+     - 331.0, 232.1
    * - AHB inputs
      - ``fab_clk``
      - Setup, hold
-     - 495.2, 27.9
-     - 318.6, 25.9
-     - 223.7, 22.9
+     - 552.4, 42.9
+     - 350.6, 39.0
+     - 242.3, 33.7
    * - AHB outputs
      - ``fab_clk``
      - Clock to output, latest and earliest
-     - 327.9, 207.6
-     - 224.6, 145.6
-     - 166.3, 110.0
+     - 472.3, 224.9
+     - 320.6, 159.5
+     - 235.4, 122.1
    * - ``scan_in[14:0]``
      - ``core_clk``
      - Setup, hold
-     - -24.5, 176.4
-     - -35.7, 140.0
-     - -43.0, 120.5
+     - 37.7, 167.0
+     - 4.9, 128.0
+     - -17.8, 108.3
    * - ``scan_out[14:0]``
      - ``core_clk``
      - Clock to output, latest and earliest
-     - 591.4, 437.6
-     - 414.5, 315.8
-     - 319.2, 246.3
+     - 620.3, 444.5
+     - 435.1, 317.3
+     - 332.4, 243.6
    * - ``scan_in[15]``
      - ``fab_clk``
      - Setup, hold
-     - 57.9, 1.9
-     - 33.4, 7.8
-     - 17.7, 12.6
+     - 28.2, 42.1
+     - 11.6, 34.8
+     - -0.5, 31.6
    * - ``scan_out[15]``
      - ``fab_clk``
      - Clock to output, latest and earliest
-     - 334.1, 310.9
-     - 228.9, 216.4
-     - 169.8, 161.8
+     - 404.1, 385.8
+     - 277.2, 264.8
+     - 205.2, 196.4
 
 The models were written without driving cells, so only the top's own drivers
 count. The pins load the top with at most 5.4 fF on signals and 2.5 to 3.0 fF
@@ -293,21 +293,21 @@ top.
    * - ``core_clk``
      - 909 ps, 10 ns
      - 27 ps, 8 ps
-     - 237.5 to 292.1 ps
-     - 176.7 to 219.1 ps
-     - 142.4 to 179.5 ps
-     - 892.5, 696.4, 604.2 ps
+     - 223.0 to 278.4 ps
+     - 166.6 to 210.0 ps
+     - 134.3 to 171.3 ps
+     - 887.5, 672.1, 583.3 ps
    * - ``fab_clk``
      - 2.5 ns, 10 ns
      - 75 ps, 8 ps
-     - 73.2 to 80.4 ps
-     - 55.6 to 62.1 ps
-     - 45.4 to 51.2 ps
-     - 761.8, 527.0, 397.0 ps
+     - 92.6 to 98.7 ps
+     - 71.2 to 76.0 ps
+     - 58.7 to 62.9 ps
+     - 749.0, 521.3, 394.8 ps
 
 The insertion is the models' shortest and longest clock tree path for a rising
 edge at 20 ps, without derate. The minimum period is the block's own, with its
-derates and uncertainty, so at SS the core has 16.5 ps to spare at 909 ps.
+derates and uncertainty, so at SS the core has 21.5 ps to spare at 909 ps.
 The top's tree should reach the neighbours of each link at about the core
 clock's insertion, so that the budgets above hold.
 
@@ -316,8 +316,8 @@ asynchronously and released through synchronizers inside the block. The SDC
 bounds each by one period of its clock from the pin and gives it no hold
 check. In the models each reset shows as a setup arc to its clock and as
 combinational arcs to the outputs that it forces low: ``core_rst_n`` to
-``enq_ready``, ``crd_ready`` and ``dec_valid`` (188.6 to 208.7 ps at SS), and
-``fab_rst_n`` to ``ahb_hreadyout`` (159.7 ps at SS). Each reset must be held
+``enq_ready``, ``crd_ready`` and ``dec_valid`` (166.4 to 189.3 ps at SS), and
+``fab_rst_n`` to ``ahb_hreadyout`` (158.4 ps at SS). Each reset must be held
 low for at least 8 ns.
 
 Supply
