@@ -12,43 +12,47 @@ runs/engine_count.rst).
 
 ![Final layout, cells coloured by unit](doc/layout.png)
 
-The design is **not signed off** yet. The status is below, and open items are
-listed in `signoff/pending`.
+The slice is signed off at its targets on the frozen RTL; the run and its
+figures are below.
 
 ## Targets and results
 
-Figures are from the second whole sign-off run (runs/signoff_second.rst) on
-the layout and configuration of commit a1ee5ec, in both modes at SS, TT and
-FF. That run passed every check but structure and crossings, whose entries
-were added in commit bbb18eb and passed on the same layout with `--only`.
+The RTL is frozen at commit 0b2d9a8 (runs/rtl_freeze.rst). From here on an
+RTL change needs a reason from a report, a review or a failing test, written
+in its commit and its run record.
+
+One whole sign-off run on the layout of commit 056bf70, in both modes at SS,
+TT and FF, gave **SIGNOFF PASS** (28 checks passed; runs/rtl_freeze.rst). The
+figures below are from that run unless another command is named.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV, 27 ps uncertainty | 909 ps, slack >= 0 | +23.0 ps | met |
+| Core clock, setup at SS with 5% OCV, 27 ps uncertainty | 909 ps, slack >= 0 | +31.1 ps | met |
 | Fabric clock | 2.5 ns | met (slack check passed) | met |
-| Hold at TT and FF, 8 ps uncertainty | slack >= 0 | +17.0 ps, +9.2 ps | met |
-| Shift mode, both clocks at 10 ns | slack >= 0 | setup +7.63 ns, hold +9.2 ps | met |
-| Core clock insertion at SS | <= 380 ps | 265.7 ps mean; 272.8 to 311.6 ps by `make check-clock` | met |
-| Clock skew, port skew | | 36.8 ps, 20.1 ps | |
-| Clock-pin slew at TT | <= 60 ps | 48.4 ps | met |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +30.7, +17.3, +9.0 ps | met |
+| Shift mode, both clocks at 10 ns | slack >= 0 | setup +7.59 ns, hold +9.0 ps | met |
+| Core clock insertion at SS | <= 380 ps | 255.3 ps mean; 254.9 to 300.4 ps by `make check-clock` | met |
+| Clock skew, port skew | | 40.6 ps, 20.5 ps | |
+| Clock-pin slew at TT | <= 60 ps | 47.2 ps | met |
 | Credit to decision | <= 6 cycles | 5 | met |
 | Enqueue to searchable | <= 8 cycles | 6 | met |
 | Decision and enqueue interval | 4 cycles | 4.0, 4.0 | met |
 | Port budgets (360, 455, 1,000 ps) | as locked | constraints and electrical checks pass | met |
-| Outline 1.5:1, 63% starting utilization | 1.5:1, 63% | die 196.02 x 130.68 um (25,616 um2), core 23,978 um2; 67.1% final | met |
+| Outline 1.5:1, 63% starting utilization | 1.5:1, 63% | die 196.02 x 130.68 um (25,616 um2), core 23,991 um2; 63.1% at the floorplan, 66.1% final by `make check-outline` | met |
 | Signal layers M1 to M7, supply on M8 and M9 | | routing check passed | met |
-| SLVT share | <= 28% | 2.5% (`make check-vt`) | met |
-| Static IR drop at 1.5 mW a macro, fed at the M9 pins | <= 3% | 2.64% (18.5 mV), estimate | met |
-| Power at TT, function workload | | 90.0 mW (macros 72.9 mW), estimate | |
+| SLVT share | <= 28% | 3.7% (`make check-vt`) | met |
+| Static IR drop at 1.5 mW a macro, fed at the M9 pins | <= 3% | 2.69% (18.8 mV), estimate | met |
+| Power at TT, function workload | | 89.7 mW (macros 72.9 mW), estimate | |
 | Router violations, DRC, LVS | 0 | 0, 0 beyond stock classes, pass | met |
-| Equivalence with the synthesized netlist and the RTL | pass | pass (rtl: 72 of 49,791 points by random cycles) | met |
+| Equivalence with the synthesized netlist and the RTL | pass | pass (rtl: 72 of 49,800 points by random cycles) | met |
 | Gate-level simulation, crossings, structure | pass | pass | met |
 | No 256x64 macro | none | none (make check-release) | met |
 | Coverage, lines and branches | >= 90% | 99.9%, 99.7% | met |
-| Mutants, all and control | >= 85%, >= 70% | 90%, 90% | met |
+| Mutants, all and control | >= 85%, >= 70% | 93.3%, 100% | met |
 
-The slice is not signed off: no whole run has yet given SIGNOFF PASS.
-`signoff/pending` lists what is open.
+Figures that rest on the SRAMs' typical-only views (paths through the
+macros, power and IR drop) are estimates. `signoff/pending` lists any open
+item; it is empty at this run.
 
 ## Building
 
