@@ -16,9 +16,12 @@ $(PNR_DIR)/3_place.report: $(PNR_DIR)/3_place.odb tools/pnr_report.tcl
 	STAGE_INPUT=$< REPORT_SLACK_PS=$(REPORT_SLACK_PS) \
 	$(PNR_TOOL) -exit -no_splash -threads $(THREADS) -log $@ tools/pnr_report.tcl
 
+# The project's own layout checks read DEF in the layout tool. It draws no picture, so OpenROAD draws those.
+LAYOUT_CHECK = $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
+
 # floorplan and scan targets of the placed layout
 CHECK_STAGE ?= 3_place
-FLOORPLAN_CHECK = openroad -exit -no_splash flow/check_floorplan.tcl
+FLOORPLAN_CHECK = $(LAYOUT_CHECK) flow/check_floorplan.tcl
 
 .PHONY: check-floorplan check-floorplan-cases picture
 check-floorplan: $(PNR_DIR)/$(CHECK_STAGE).odb $(PNR_DIR)/2_scan_swap.odb
@@ -28,7 +31,7 @@ check-floorplan: $(PNR_DIR)/$(CHECK_STAGE).odb $(PNR_DIR)/2_scan_swap.odb
 check-floorplan-cases: $(PNR_DIR)/$(CHECK_STAGE).odb $(PNR_DIR)/2_scan_swap.odb
 	mkdir -p $(PNR_DIR)/cases
 	CASE_INPUT_DEF=$(PNR_DIR)/$(CHECK_STAGE).def CASE_OUTPUT_DEF=$(PNR_DIR)/cases/pin_moved.def \
-	    openroad -exit -no_splash tests/cases/floorplan_pin_moved.tcl > $(PNR_DIR)/cases/pin_moved.log 2>&1
+	    $(LAYOUT_CHECK) tests/cases/floorplan_pin_moved.tcl > $(PNR_DIR)/cases/pin_moved.log 2>&1
 	@if CHECK_DEF=$(PNR_DIR)/cases/pin_moved.def CHECK_FLOORPLAN_DEF=$(PNR_DIR)/2_scan_swap.def \
 	    $(FLOORPLAN_CHECK) > $(PNR_DIR)/cases/check.log 2>&1; then \
 	    echo "check-floorplan-cases: the check passed a layout with enq_valid on the east edge"; exit 1; fi
