@@ -153,7 +153,7 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb flow/def2gds.py
 
 # clock insertion delay of a stage, and the check's refusal of a late branch
 CLOCK_STAGE ?= 6_final
-CLOCK_CHECK  = openroad -exit -no_splash flow/check_clock.tcl
+CLOCK_CHECK  = $(LAYOUT_CHECK) flow/check_clock.tcl
 
 .PHONY: check-clock check-clock-cases
 check-clock: $(PNR_DIR)/$(CLOCK_STAGE).odb
@@ -164,7 +164,7 @@ check-clock-cases: $(PNR_DIR)/4_cts.odb
 	mkdir -p $(PNR_DIR)/cases
 	CASE_INPUT_DEF=$(PNR_DIR)/4_cts.def CASE_OUTPUT_DEF=$(PNR_DIR)/cases/late_branch.def \
 	  CASE_OUTPUT_PIN=$(PNR_DIR)/cases/late_branch.pin CASE_BUFFER=BUFx2_ASAP7_75t_R CASE_BUFFERS=10 \
-	  openroad -exit -no_splash tests/cases/clock_late_branch.tcl > $(PNR_DIR)/cases/late_branch.log 2>&1
+	  $(LAYOUT_CHECK) tests/cases/clock_late_branch.tcl > $(PNR_DIR)/cases/late_branch.log 2>&1
 	@if CHECK_DEF=$(PNR_DIR)/cases/late_branch.def CHECK_REPORT=$(PNR_DIR)/cases/late_branch_clock.tsv \
 	    $(CLOCK_CHECK) > $(PNR_DIR)/cases/check_clock.log 2>&1; then \
 	    echo "check-clock-cases: the check passed a flop behind ten more buffers"; exit 1; fi

@@ -34,7 +34,7 @@ outline_verdicts = CHECK_DEF=$(1) CHECK_FLOORPLAN_DEF=$(PNR_DIR)/2_scan_swap.def
 check-outline: $(LAYOUT_DEF) $(PNR_DIR)/2_scan_swap.def
 	@mkdir -p $(OWN_DIR)
 	@$(call outline_verdicts,$<,$(OWN_DIR)/outline_floorplan.log); outline=$$?; \
-	  CHECK_DEF=$< openroad -exit -no_splash flow/check_outline.tcl > $(OWN_DIR)/outline.log 2>&1; measured=$$?; \
+	  CHECK_DEF=$< $(LAYOUT_CHECK) flow/check_outline.tcl > $(OWN_DIR)/outline.log 2>&1; measured=$$?; \
 	  grep -v '^\[' $(OWN_DIR)/outline.log; \
 	  if [ $$outline -eq 0 ] && [ $$measured -eq 0 ]; then echo "PASS: outline"; else echo "FAIL: outline"; exit 1; fi
 
