@@ -95,7 +95,9 @@ core of 189.864 by 126.360 um (core_area_um2 23,991). By the project's own
 count (``make check-outline``) the 74,572 standard cells cover 12,011.7 um2
 and the 12 macros 3,852.3 um2, which is 66.1% of the core. The SLVT share is
 3.7% (``make check-vt``). ``make check-clock`` read core clock insertion of
-254.9 to 300.4 ps at SS (limit 380 ps), with 45.5 ps of skew.
+253.6 to 297.7 ps at SS (limit 380 ps), with 44.0 ps of skew, and 49.7 ps of
+clock-pin slew at TT. That is at commit 0d8b7df, where the check runs in the
+layout tool. OpenROAD's extraction had read 254.9 to 300.4 ps and 47.2 ps.
 
 Left unchecked or resting on estimates, as in the earlier runs: the macros'
 views are typical only, so their paths, power and the IR drop are estimates.

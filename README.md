@@ -31,7 +31,7 @@ figures below are from that run unless another command is named.
 | Fabric clock | 2.5 ns | met (slack check passed) | met |
 | Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +30.7, +17.3, +9.0 ps | met |
 | Shift mode, both clocks at 10 ns | slack >= 0 | setup +7.59 ns, hold +9.0 ps | met |
-| Core clock insertion at SS | <= 380 ps | 255.3 ps mean; 254.9 to 300.4 ps by `make check-clock` | met |
+| Core clock insertion at SS | <= 380 ps | 255.3 ps mean; 253.6 to 297.7 ps by `make check-clock` | met |
 | Clock skew, port skew | | 40.6 ps, 20.5 ps | |
 | Clock-pin slew at TT | <= 60 ps | 47.2 ps | met |
 | Credit to decision | <= 6 cycles | 5 | met |
