@@ -37,6 +37,15 @@ and FF, with eight cores and ``--record``. It took 41 minutes::
 
 runs/signoff.csv holds that run's figures, as written by ``--record``.
 
+``make signoff`` was then run from a clean clone of commit b88d7b0, with an
+empty home folder. It rebuilt the kit, synthesis and every layout stage, ran
+the project's own checks, the views and equivalence, and then ran the command,
+all in 49 minutes at eight threads. It ended in ``SIGNOFF PASS sfq_slice: 28
+passed``, with the same figures as the run above (setup +31.1 ps, hold
++9.0 ps, IR drop 2.69%, 74,572 placed cells), so the layout rebuilds exactly
+from the committed files. lock was not applicable in the clone, which has no
+lock folder beside it.
+
 Before the fix, ``make signoff`` was run once from a clean clone of commit
 afd7307 with an empty home folder. It rebuilt the kit, synthesis and every
 layout stage, ran the project's own checks and equivalence, and then ran the

@@ -34,3 +34,4 @@ route_first,ee363fb,6_final,23.0,0,9.2,,0,16035,75131,slack by sign-off at SS an
 signoff_second,a1ee5ec,6_final,23.0,0,9.2,,0,16087,75788,whole sign-off in both modes at SS TT FF; all checks pass but structure and crossings (entries added in bbb18eb and passed on the same layout); IR 2.64%; 90.0 mW
 flow_report_corners,43be876,6_final,16.5,0,9.9,,0,16087,75736,same layout; the flow's report now times the fast corner on extracted wires (was -19.4 ps hold without them)
 rtl_freeze,056bf70,6_final,31.1,0,9.0,,0,15968,74521,RTL frozen at 0b2d9a8; whole sign-off in both modes at SS TT FF gives SIGNOFF PASS (28 passed); IR 2.69%; 89.7 mW; flow's own report +21.5 ps setup and +9.2 ps hold
+make_signoff_clean,b88d7b0,6_final,31.1,0,9.0,,0,15968,74521,make signoff from a clean clone with an empty home: every stage rebuilt; SIGNOFF PASS (28 passed) with the same figures as rtl_freeze; 49 min at 8 threads
