@@ -33,7 +33,7 @@ comma          := ,
 
 VERILATOR_BIN  := $(SIM_DIR)/verilator/V$(BENCH_TOP)
 
-.PHONY: bench bench-build bench-run bench-poppy xcheck
+.PHONY: bench bench-build bench-run bench-four-state xcheck
 
 bench: bench-run
 
@@ -70,7 +70,7 @@ $(SIM_DIR)/bench.f: $(BENCH_FILES) $(DESIGN_FILES)
 	@mkdir -p $(SIM_DIR)
 	@printf '%s\n' -v $(CELL_LIBRARY) $(DESIGN_FILES) $(BENCH_FILES) > $@
 
-bench-poppy: $(SIM_DIR)/bench.f
+bench-four-state: $(SIM_DIR)/bench.f
 	@mkdir -p $(SIM_DIR)/poppy
 	@status=0; for run in $(BENCH_RUNS); do \
 	  args=$$(echo "$$run" | tr ',' ' ' | sed 's/[^ ]*/+&/g'); \
