@@ -21,8 +21,8 @@ help:
 # Continuous integration, in about half an hour: the sign-off's source checks, mutants and coverage, the memory
 # release, the flow at full size through detailed routing, its early sign-off, the project's own checks,
 # the hand-off views and their check, and equivalence of the routed netlist with the RTL.
-.PHONY: ci ci-bench ci-release ci-flow ci-early ci-checks ci-eqcheck check-flow check-flow-cases signoff
-ci: ci-bench ci-flow ci-release ci-early ci-checks ci-eqcheck
+.PHONY: ci ci-bench ci-release ci-flow ci-early ci-checks ci-equivalence check-flow check-flow-cases signoff
+ci: ci-bench ci-flow ci-release ci-early ci-checks ci-equivalence
 
 ci-bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage
@@ -38,9 +38,9 @@ ci-checks: check-floorplan check-floorplan-cases check-vt check-vt-cases check-o
            check-clock check-clock-cases check-scan-shift check-scan-shift-cases check-flow-cases xcheck \
            views check-views-cases
 
-ci-eqcheck: $(BUILD)/pnr/6_final.odb
-	$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(BUILD)/pnr/6_final.v EQCHECK_NAME=eqcheck_final
-	$(MAKE) --no-print-directory eqcheck-fault
+ci-equivalence: $(BUILD)/pnr/6_final.odb
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(BUILD)/pnr/6_final.v EQUIVALENCE_NAME=equivalence_final
+	$(MAKE) --no-print-directory equivalence-fault
 
 # Routing and timing of the last stage, held to signoff/pending
 check-flow: $(BUILD)/pnr/6_final.odb
@@ -53,5 +53,5 @@ check-flow-cases:
 	@echo "check-flow-cases: passed, the negative hold slack was refused"
 
 # The whole sign-off: every stage from a clean build, the project's own checks, then the sign-off command.
-signoff: ci-flow ci-release ci-checks ci-eqcheck
+signoff: ci-flow ci-release ci-checks ci-equivalence
 	signoff run signoff/$(TOP).toml -j $(THREADS)

@@ -14,7 +14,7 @@ the engine count from the ``ID`` register after reset, so it runs at whatever
 count the design is built with.
 
 The recipes are in ``tools/`` (see its README): ``make bench`` builds the bench
-in Verilator and runs every run below, ``make bench-poppy`` runs the same list
+in Verilator and runs every run below, ``make bench-four-state`` runs the same list
 in the four-state simulator, and ``make xcheck`` is the four-state reset check.
 ``make bench-one RUN=test=ahb`` runs one entry, with the plusargs separated by
 commas.

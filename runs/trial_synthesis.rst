@@ -104,9 +104,9 @@ repair.
 Checks
 ------
 
-``make eqcheck`` proved the 4-engine netlist equal to the RTL (exit 0), with
+``make equivalence`` proved the 4-engine netlist equal to the RTL (exit 0), with
 both clocks listed, ``scan_en`` held at 0 and the 16 macros compared at their
-pins, in under a minute. ``make eqcheck-fault`` turned one inverter of the same
+pins, in under a minute. ``make equivalence-fault`` turned one inverter of the same
 netlist into a buffer, and the check refused it (exit 1). ``make
 check-release`` found no 256x64 view in the kit and no 256x64 instance in the 83
 netlists under ``build/synth`` and ``build/pnr``.
