@@ -40,5 +40,3 @@ foreach net {VDD VSS} {
 
 write_db $::env(RESULTS_DIR)/2_pdn.odb
 write_def $::env(RESULTS_DIR)/2_pdn.def
-# x
-# x
