@@ -3,6 +3,11 @@
 PNR_TOOL := laypnr
 PNR_DIR  ?= $(BUILD)/pnr
 
+# Post-route repair: laypnr's hold repair also pads the ends that just meet the margin, and its repairs may
+# move placed cells. On a routed layout both would send far more nets back to the router.
+export ECO_SETUP_REPAIR_ARGS := -skip_cell_moves
+export ECO_HOLD_REPAIR_ARGS  := -hold_missed_only -skip_cell_moves
+
 $(PNR_DIR)/%.odb: $(PNR_DIR)/%.sum
 	STAGE_INPUT=$(if $($*_PREVIOUS),$(PNR_DIR)/$($*_PREVIOUS).odb,netlist) \
 	/usr/bin/time -f '$*: %e s, %M kB' -o $(PNR_DIR)/$*.time \
