@@ -72,6 +72,18 @@ foreach {what width height} [list die [expr {$die_x1 - $die_x0}] [expr {$die_y1 
     [format "%s %.3f x %.3f um, aspect %.3f, target %.3f within 2%%" $what $width $height $ratio $aspect]
 }
 
+# The die and core must stay where the floorplan settings put them.
+foreach {what setting x0 y0 x1 y1} [list die DIE_AREA $die_x0 $die_y0 $die_x1 $die_y1 \
+                                         core CORE_AREA $core_x0 $core_y0 $core_x1 $core_y1] {
+  set drift 0.0
+  foreach measured [list $x0 $y0 $x1 $y1] wanted $::env($setting) {
+    set drift [expr {max($drift, abs($measured - $wanted))}]
+  }
+  verdict [expr {$drift < 0.001}] \
+    [format "%s at %.3f %.3f %.3f %.3f um, %.1f um2, setting %s" $what $x0 $y0 $x1 $y1 \
+      [expr {($x1 - $x0) * ($y1 - $y0)}] $::env($setting)]
+}
+
 # macros: engines, orientation, outer edges, facing pairs and keep-outs
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 set macros {}

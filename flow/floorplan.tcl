@@ -27,6 +27,8 @@ foreach {inst twin} [scan_swaps $block] {
 }
 
 # outline
+# The die and core were derived once at the RTL freeze and are settings since, so that an ECO or
+# spare cells cannot move the outline.
 foreach lib [[ord::get_db] getLibs] {
   if {[set site [$lib findSite $::env(PLACE_SITE)]] ne "NULL"} {
     break
@@ -34,30 +36,27 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set core_area [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
-set core_width [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
-set sites [expr {round($core_width / $site_width)}]
-set rows [expr {2 * round($core_width * $::env(CORE_ASPECT_RATIO) / $row_height / 2)}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-# The side margins are wider than the top and bottom ones, so that the die keeps the core's aspect.
-set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
-set margin_x [expr {(($core_height + 2 * $margin_y) / $::env(CORE_ASPECT_RATIO) - $core_width) / 2}]
-set margin_x [expr {max(ceil($::env(CORE_MARGIN) / $site_width), round($margin_x / $site_width)) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-initialize_floorplan -site $::env(PLACE_SITE) \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+lassign $::env(DIE_AREA) die_x0 die_y0 die_x1 die_y1
+lassign $::env(CORE_AREA) margin_x margin_y core_x1 core_y1
+set die_width [expr {$die_x1 - $die_x0}]
+set die_height [expr {$die_y1 - $die_y0}]
+set core_width [expr {$core_x1 - $margin_x}]
+set core_height [expr {$core_y1 - $margin_y}]
+set sites [expr {$core_width / $site_width}]
+set rows [expr {$core_height / $row_height}]
+if {abs($sites - round($sites)) > 1e-6 || abs($rows - round($rows)) > 1e-6 || round($rows) % 2} {
+  error "the core of $core_width x $core_height um is not a whole number of sites and an even number of rows"
+}
+initialize_floorplan -site $::env(PLACE_SITE) -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
 source [file join $::kit_dir openRoad make_tracks.tcl]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 set core_area [expr {$core_width * $core_height}]
 puts [format "floorplan: cells %.1f um2 after synthesis, %.1f um2 more with scan, macros %.1f um2" \
   $cell_area $scan_area $macro_area]
-puts [format "floorplan: core %.3f x %.3f um (%.1f um2, aspect %.3f), die %.3f x %.3f um" \
-  $core_width $core_height $core_area [expr {$core_width / $core_height}] $die_width $die_height]
+puts [format "floorplan: core %.3f x %.3f um (%.1f um2, aspect %.3f), die %.3f x %.3f um (%.1f um2)" \
+  $core_width $core_height $core_area [expr {$core_width / $core_height}] $die_width $die_height \
+  [expr {$die_width * $die_height}]]
 puts [format "floorplan: utilization %.2f%% (target %s%%)" \
   [expr {100.0 * ($cell_area + $scan_area + $macro_area) / $core_area}] $::env(CORE_UTILIZATION)]
 

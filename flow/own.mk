@@ -29,7 +29,7 @@ check-vt-cases: $(LAYOUT_DEF)
 # are taken as they stand, and the utilization of the layout is added.
 outline_verdicts = CHECK_DEF=$(1) CHECK_FLOORPLAN_DEF=$(PNR_DIR)/2_scan_swap.def $(FLOORPLAN_CHECK) \
     > $(2) 2>&1; grep -E '^(PASS|FAIL): (die|core) ' $(2); \
-    [ $$(grep -cE '^PASS: (die|core) ' $(2)) -eq 2 ]
+    [ $$(grep -cE '^PASS: (die|core) ' $(2)) -eq 4 ]
 
 check-outline: $(LAYOUT_DEF) $(PNR_DIR)/2_scan_swap.def
 	@mkdir -p $(OWN_DIR)
