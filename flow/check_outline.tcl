@@ -18,6 +18,8 @@ set cell_area 0.0
 set cells 0
 set macro_area 0.0
 set macros 0
+set spare_area 0.0
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] / $dbu * [$master getHeight] / $dbu}]
@@ -30,6 +32,10 @@ foreach inst [$block getInsts] {
   } else {
     set cell_area [expr {$cell_area + $area}]
     incr cells
+    if {[string match spare_* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+      incr spares
+    }
   }
 }
 if {$cells == 0} {
@@ -41,4 +47,10 @@ puts [format "core          %10.1f um2" $core_area]
 puts [format "macros        %10.1f um2, %d macros, %.1f%% of the core" $macro_area $macros [expr {100 * $macro_area / $core_area}]]
 puts [format "cells         %10.1f um2, %d cells, %.1f%% of the core, %.1f%% of the core beside the macros" \
   $cell_area $cells [expr {100 * $cell_area / $core_area}] [expr {100 * $cell_area / ($core_area - $macro_area)}]]
+puts [format "spares        %10.1f um2, %d cells, %.2f%% of the cell area" $spare_area $spares \
+  [expr {100 * $spare_area / $cell_area}]]
 puts [format "utilization   %.1f%%, cells and macros over the core" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+if {$spares == 0} {
+  puts "FAIL: no spare cells in $::env(CHECK_DEF)"
+  exit 1
+}

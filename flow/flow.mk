@@ -30,6 +30,10 @@ export IO_PLACER_V         := M5
 export TAP_CELL_NAME       := TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE        := 25
 
+# spare cells
+export SPARE_FUNCTIONS := 8
+export SPARE_PITCH     := 12
+
 # scan
 export TIELO_CELL_AND_PORT := TIELOx1_ASAP7_75t_R L
 export SCAN_EXCLUDE        := *rst_sync.*
@@ -59,6 +63,7 @@ COMMON_SETTINGS      := DESIGN_NAME PLATFORM_DIR SIGNOFF_MODE ASAP7_USE_VT \
 2_scan_swap_SETTINGS := TIELO_CELL_AND_PORT SCAN_EXCLUDE
 3_gplace_SETTINGS    := PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
                         CELL_PAD_IN_SITES_GLOBAL_PLACEMENT
+3_spares_SETTINGS    := SPARE_FUNCTIONS SPARE_PITCH TIELO_CELL_AND_PORT MACRO_PLACE_HALO
 3_scan_SETTINGS      := SCAN_SYNC_FIRST SCAN_CHAINS SCAN_BAND SCAN_ENABLE_FANOUT SCAN_ENABLE_BUFFER
 3_place_SETTINGS     := SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT
 
@@ -67,16 +72,18 @@ COMMON_SETTINGS      := DESIGN_NAME PLATFORM_DIR SIGNOFF_MODE ASAP7_USE_VT \
 2_pdn_SCRIPT       := flow/pdn.tcl
 2_scan_swap_SCRIPT := flow/scan_swap.tcl
 3_gplace_SCRIPT    := flow/global_place.tcl
+3_spares_SCRIPT    := flow/spares.tcl
 3_scan_SCRIPT      := flow/scan_stitch.tcl
 3_place_SCRIPT     := flow/place.tcl
 
 2_pdn_PREVIOUS       := 2_floorplan
 2_scan_swap_PREVIOUS := 2_pdn
 3_gplace_PREVIOUS    := 2_scan_swap
-3_scan_PREVIOUS      := 3_gplace
+3_spares_PREVIOUS    := 3_gplace
+3_scan_PREVIOUS      := 3_spares
 3_place_PREVIOUS     := 3_scan
 
-PNR_STAGES := 2_floorplan 2_pdn 2_scan_swap 3_gplace 3_scan 3_place
+PNR_STAGES := 2_floorplan 2_pdn 2_scan_swap 3_gplace 3_spares 3_scan 3_place
 
 2_floorplan_INPUTS := $(SYNTH_NETLIST) flow/scan_cells.tcl
 2_scan_swap_INPUTS := flow/scan_cells.tcl
