@@ -44,13 +44,21 @@ ci-equivalence: $(BUILD)/pnr/6_final.odb
 
 # Routing and timing of the last stage, held to signoff/pending
 check-flow: $(BUILD)/pnr/6_final.odb
-	tclsh flow/check_flow.tcl $(BUILD)/pnr/6_final.log $(BUILD)/pnr/5_2_route.log signoff/pending
+	tclsh flow/check_flow.tcl $(BUILD)/pnr/6_final.log $(BUILD)/pnr/5_2_route.log $(BUILD)/pnr/5_3_eco.log signoff/pending
 
-# The check must refuse a stage log with negative hold slack that nothing lists.
+# The check must refuse a stage log with negative hold slack, and an ECO that left router violations,
+# when nothing lists them.
 check-flow-cases:
-	@if tclsh flow/check_flow.tcl tests/cases/flow_negative_hold.log tests/cases/flow_route_clean.log /dev/null; then \
+	@if tclsh flow/check_flow.tcl tests/cases/flow_negative_hold.log tests/cases/flow_route_clean.log \
+	    tests/cases/flow_eco_unchanged.log /dev/null; then \
 	    echo "check-flow-cases: the check passed negative hold slack"; exit 1; fi
-	@echo "check-flow-cases: passed, the negative hold slack was refused"
+	@if tclsh flow/check_flow.tcl tests/cases/flow_final_met.log tests/cases/flow_route_clean.log \
+	    tests/cases/flow_eco_violations.log /dev/null > $(BUILD)/check_flow_eco.log; then \
+	    echo "check-flow-cases: the check passed an ECO that left router violations"; exit 1; fi
+	@grep "FAIL: flow_router_drc 3" $(BUILD)/check_flow_eco.log
+	@tclsh flow/check_flow.tcl tests/cases/flow_final_met.log tests/cases/flow_route_clean.log \
+	    tests/cases/flow_eco_unchanged.log /dev/null
+	@echo "check-flow-cases: passed, the negative hold slack and the ECO's violations were refused"
 
 # The whole sign-off: every stage from a clean build, the project's own checks, then the sign-off command.
 signoff: ci-flow ci-release ci-checks ci-equivalence

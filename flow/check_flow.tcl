@@ -1,7 +1,7 @@
 # Holds the flow's last stage to clean routing and met timing, unless signoff/pending lists the miss
-# usage: tclsh flow/check_flow.tcl FINAL_LOG ROUTE_LOG PENDING
+# usage: tclsh flow/check_flow.tcl FINAL_LOG ROUTE_LOG ECO_LOG PENDING
 
-lassign $argv final_log route_log pending_file
+lassign $argv final_log route_log eco_log pending_file
 
 proc read_file {path} {
     if {![file readable $path]} {
@@ -16,6 +16,7 @@ proc read_file {path} {
 
 set final_text [read_file $final_log]
 set route_text [read_file $route_log]
+set eco_text [read_file $eco_log]
 set pending {}
 if {[file exists $pending_file]} {
     foreach line [split [read_file $pending_file] \n] {
@@ -43,6 +44,21 @@ foreach line [split $route_text \n] {
 if {$violations eq ""} {
     puts "check-flow: FAIL: no violation count in $route_log"
     exit 1
+}
+
+# An ECO that repaired something routed again, and its count replaces the router's.
+if {[regexp -line {^eco: nothing to repair} $eco_text]} {
+    puts "check-flow: the ECO stage found nothing to repair"
+} else {
+    set eco_violations ""
+    foreach line [split $eco_text \n] {
+        regexp {Number of violations = ([0-9]+)} $line -> eco_violations
+    }
+    if {$eco_violations eq ""} {
+        puts "check-flow: FAIL: no violation count and no word of an unchanged database in $eco_log"
+        exit 1
+    }
+    set violations $eco_violations
 }
 
 set failures 0

@@ -129,28 +129,36 @@ export GDS_ALLOW_EMPTY := fake.*
                       CTS_GATE_CELLS CTS_GATE_SLEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT
 5_1_grt_SETTINGS   := MIN_CLK_ROUTING_LAYER FASTROUTE_TCL SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT
 5_2_route_SETTINGS := ROUTE_PIN_KEEP_OUT
+5_3_eco_SETTINGS   := ROUTE_PIN_KEEP_OUT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT \
+                      ECO_SETUP_REPAIR_ARGS ECO_HOLD_REPAIR_ARGS
 6_final_SETTINGS   := FILL_CELLS
 
 4_cts_SCRIPT     := flow/cts.tcl
 5_1_grt_SCRIPT   := flow/global_route.tcl
 5_2_route_SCRIPT := flow/route.tcl
+5_3_eco_SCRIPT   := flow/eco.tcl
 6_final_SCRIPT   := flow/finish.tcl
 
 4_cts_PREVIOUS     := 3_place
 5_1_grt_PREVIOUS   := 4_cts
 5_2_route_PREVIOUS := 5_1_grt
-6_final_PREVIOUS   := 5_2_route
+5_3_eco_PREVIOUS   := 5_2_route
+6_final_PREVIOUS   := 5_3_eco
 
-ROUTE_STAGES := 4_cts 5_1_grt 5_2_route 6_final
+5_2_route_INPUTS := flow/pin_keep_out.tcl
+5_3_eco_INPUTS   := flow/pin_keep_out.tcl
+
+ROUTE_STAGES := 4_cts 5_1_grt 5_2_route 5_3_eco 6_final
 $(foreach stage,$(ROUTE_STAGES),$(eval $(stage)_INPUTS += $($(stage)_SCRIPT) flow/report.tcl flow/load.tcl flow/kit_files.tcl \
   $(KIT)/kit.manifest $(SDC_FILE) $(wildcard constraints/*) $(PNR_DIR)/$($(stage)_PREVIOUS).odb))
 $(foreach stage,$(ROUTE_STAGES),$(eval $(PNR_DIR)/$(stage).sum: $($(stage)_INPUTS)))
 PNR_STAGES += $(ROUTE_STAGES)
 
-.PHONY: cts global-route route finish
+.PHONY: cts global-route route eco finish
 cts: $(PNR_DIR)/4_cts.odb
 global-route: $(PNR_DIR)/5_1_grt.odb
 route: $(PNR_DIR)/5_2_route.odb
+eco: $(PNR_DIR)/5_3_eco.odb
 finish: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds
 
 # GDS: the final DEF with the kit's cell layouts, merged by KLayout
