@@ -60,6 +60,9 @@ check-flow-cases:
 	    tests/cases/flow_eco_unchanged.log /dev/null
 	@echo "check-flow-cases: passed, the negative hold slack and the ECO's violations were refused"
 
-# The whole sign-off: every stage from a clean build, the project's own checks, then the sign-off command.
+# The whole sign-off: every stage from a clean build, the project's own checks, then the sign-off command
+# with the release bars, which fail on any open item or unmet goal. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv with the run's figures.
+SIGNOFF_ARGS ?=
 signoff: ci-flow ci-release ci-checks ci-equivalence
-	signoff run signoff/$(TOP).toml -j $(THREADS)
+	signoff run signoff/$(TOP).toml -j $(THREADS) --release $(SIGNOFF_ARGS)
