@@ -61,8 +61,11 @@ check-flow-cases:
 	@echo "check-flow-cases: passed, the negative hold slack and the ECO's violations were refused"
 
 # The whole sign-off: every stage from a clean build, the project's own checks, then the sign-off command
-# with the release bars, which fail on any open item or unmet goal. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv with the run's figures.
-SIGNOFF_ARGS ?=
+# with the release bars, which fail on any open item or unmet goal. The release bars compare the figures
+# with runs/signoff.csv, which signoff-record renews in a run of its own, without the bars.
+.PHONY: signoff-record
 signoff: ci-flow ci-release ci-checks ci-equivalence
-	signoff run signoff/$(TOP).toml -j $(THREADS) --release $(SIGNOFF_ARGS)
+	signoff run signoff/$(TOP).toml -j $(THREADS) --release
+
+signoff-record: ci-flow ci-release ci-checks ci-equivalence
+	signoff run signoff/$(TOP).toml -j $(THREADS) --record
