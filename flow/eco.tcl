@@ -97,7 +97,7 @@ repair_design
 # that miss the margin.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
   {*}$::env(ECO_SETUP_REPAIR_ARGS)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(ECO_HOLD_REPAIR_ARGS)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) {*}$::env(ECO_HOLD_REPAIR_ARGS)
 
 set changes [changed_cells $states]
 set current [cell_states]

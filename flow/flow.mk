@@ -52,6 +52,11 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT := 1
 # detailed placement and repair (ps)
 export SETUP_SLACK_MARGIN := 0
 export HOLD_SLACK_MARGIN  := 10
+# The ECO on the routed layout repairs hold to 11 ps on the flow's extraction: on the layout of the
+# first ECO round the sign-off read the path that the flow timed at +10.1 ps at FF as +9.5 ps (clock
+# arrivals about 2 ps later on both sides, and a different reconvergence credit), so the flow's
+# 10 ps margin is kept at sign-off only with a further 1 ps.
+export ECO_HOLD_SLACK_MARGIN := 11
 export TNS_END_PERCENT    := 100
 
 COMMON_SETTINGS      := DESIGN_NAME PLATFORM_DIR SIGNOFF_MODE ASAP7_USE_VT \
@@ -129,7 +134,7 @@ export GDS_ALLOW_EMPTY := fake.*
                       CTS_GATE_CELLS CTS_GATE_SLEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT
 5_1_grt_SETTINGS   := MIN_CLK_ROUTING_LAYER FASTROUTE_TCL SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT
 5_2_route_SETTINGS := ROUTE_PIN_KEEP_OUT
-5_3_eco_SETTINGS   := ROUTE_PIN_KEEP_OUT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT \
+5_3_eco_SETTINGS   := ROUTE_PIN_KEEP_OUT SETUP_SLACK_MARGIN ECO_HOLD_SLACK_MARGIN TNS_END_PERCENT \
                       ECO_SETUP_REPAIR_ARGS ECO_HOLD_REPAIR_ARGS
 6_final_SETTINGS   := FILL_CELLS
 
