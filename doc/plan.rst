@@ -13,7 +13,8 @@ What the neighbours see (ports, link contract, register map, outcomes and
 resets) is specified in the interface document (Williwaw-SFQ slice interface).
 The engine's pipeline, cycle by cycle, is in the engine description
 (Williwaw-SFQ engine). This document gives the structure, the memories, the
-budgets and their derivation, the clocks, the floorplan and the scan plan.
+budgets and their derivation, the clocks, the floorplan, the power grid, the
+clock trees and the scan plan.
 
 Units
 -----
@@ -254,12 +255,363 @@ by the sweep. The core clock's insertion delay is at most 380 ps at every
 flip-flop and macro at the slow corner, so that it balances with the buffer
 manager and the shaper.
 
-Power
------
+Floorplan
+---------
+
+The measured figures here and in the next three sections come from the layout
+of commit aaff129, from its stage logs, its placement DEF and its whole
+sign-off run (run record Closure of the slice). The floorplan, the macros and
+the pins are the same as at the RTL freeze, because the outline is a setting
+and the floorplan stage rebuilds the freeze layout's floorplan exactly.
+
+Outline
+^^^^^^^
+
+The slice is a rectangle 1.5 times as wide as it is high, sized for 63%
+utilization at the floorplan. We count the cell area after synthesis, the area
+that the swap to scan flip-flops adds and the macros, so the core needs
+(10,111.1 + 1,176.6 + 3,852.3) / 0.63 = 24,031.7 um2. At 1.5:1 that is
+sqrt(1.5 x 24,031.7) = 189.86 um by 126.57 um. Rounded to whole sites
+(0.054 um) and an even number of rows (0.27 um), the core is 3,516 sites by
+468 rows, 189.864 by 126.360 um. The top and bottom margins are 8 rows
+(2.16 um), the fewest whole rows that give at least 2 um. The die keeps the
+1.5:1 aspect instead of growing by the same margin all round, so it is
+1.5 x 130.68 = 196.02 um wide, and each side takes
+(196.02 - 189.864) / 2 = 3.078 um (57 sites). That is why the sides are wider.
+
+These figures were derived once, from the netlist at the RTL freeze, and are
+now settings of the floorplan (die ``0 0 196.02 130.68``, core
+``3.078 2.16 192.942 128.52``), so an ECO or spare cells cannot move the
+outline. The floorplan stage prints the utilization that they give for the
+netlist it reads, and the floorplan check holds it within 3 points of 63%.
+
+===============================  ================================  ======================
+Figure                           Value                             Run
+===============================  ================================  ======================
+Core                             189.864 x 126.360 um, 23,991 um2  Derived, then set
+Die                              196.020 x 130.680 um, 25,616 um2  Derived, then set
+Utilization at the floorplan     63.11%                            Floorplan stage
+Utilization, final layout        66.8% (75,995 cells)              ``make check-outline``
+===============================  ================================  ======================
+
+Macros
+^^^^^^
+
+Each engine's four macros stand in one row along its outer edge, engines 0 and
+1 at the north edge and engine 2 at the south edge. The south-east quarter,
+where a fourth engine would stand, holds no macro. Both macro kinds have their
+signal pins on the west edge, on M4, so the western macro of each pair is
+mirrored to face east. The banks (16.72 x 21.6 um) then face each other across
+one channel and the heads and tails (8.36 x 33.6 um) across another, while
+bank 1 and the heads stand back to back, two halos apart. The south row is the
+north row mirrored north to south. The north rows reach down to y 106.94 um
+(banks) and 94.94 um (heads and tails), the south row up to 23.78 and
+35.78 um. A row is 2 x 16.72 + 2 x 8.36 + 2 + 2 x 12.0 = 76.16 um long, so it
+fits half the core's width (94.93 um).
+
+==========================  ====================  ====================  ============  =========
+Macro                       x, engines 0, 2 (um)  x, engine 1 (um)      North, south  Pins face
+==========================  ====================  ====================  ============  =========
+Bank 0, fakeram7_128x64     3.078 to 19.798       116.782 to 133.502    MY, R180      East
+Bank 1, fakeram7_128x64     31.798 to 48.518      145.502 to 162.222    R0, MX        West
+Heads, fakeregfile_128x64   50.518 to 58.878      164.222 to 172.582    MY, R180      East
+Tails, fakeregfile_128x64   70.878 to 79.238      184.582 to 192.942    R0, MX        West
+==========================  ====================  ====================  ============  =========
+
+The channel of a pair must hold five hold buffers (``BUFx2``, 0.0729 um2) on
+every input of both macros, spread along the macro's height, plus the two
+1 um halos. For the banks that is 5 x 146 x 0.0729 / 21.6 + 2 = 4.5 um, and
+for the heads and tails 5 x 288 x 0.0729 / 33.6 + 2 = 5.1 um, as the
+floorplan stage prints. The channels are 12.0 um. On a narrower die the
+floorplan narrows them to fit, and it stops if they fall below the need.
+
+Every macro has a 1 um keep-out on each side, where the rows are cut, so no
+cell, tap or spare cell is placed in it. The macro power grid keeps its own
+0.3 um halo inside it. While routing, M5 is kept out over the macros' pin
+columns (0.06 um), so that the router reaches the M4 pins from the side (run
+record First routing of the slice).
+
+Pins
+^^^^
+
+Each interface has its pins near the middle of the edge that faces its
+neighbour, in a region that the floorplan gives it and the pin placer packs.
+Pins are 24 by 84 nm, on M4 at the east and west edges and on M5 at the others.
+The placed spans are from the floorplan stage.
+
+==================================  ==========  ===================  =============================================
+Interface                           Edge        Region (um)          Placed (um)
+==================================  ==========  ===================  =============================================
+Enqueue link, 28 pins               West, M4    y 53.34 to 77.34     y 64.33 to 66.92
+Credit and decision links, 18 pins  East, M4    y 53.34 to 77.34     y 60.97 to 64.62
+AHB-Lite slave, 90 pins             South, M5   x 78.01 to 118.01    x 78.06 to 86.41, ``ahb_hwdata[31:30]`` at 118
+``fab_clk``, ``fab_rst_n``          South, M5   x 97.01 to 99.01     x 97.07, 97.16
+``core_clk``, ``core_rst_n``        North, M5   x 97.01 to 99.01     x 98.99, 97.07
+Scan, 33 pins                       North, M5   x 82.01 to 114.01    ``scan_in`` x 82.19 to 83.63, others x 112.43 to 113.96
+==================================  ==========  ===================  =============================================
+
+Units
+^^^^^
+
+The units are placed freely around the macros. The table gives the box that
+holds the middle 90% of each unit's registers in the placement DEF (3_place).
+
+===============  =========================  =========================  ========================
+Unit             Engine 0 (um)              Engine 1 (um)              Engine 2 (um)
+===============  =========================  =========================  ========================
+``sfq_bitmap``   x 4 to 48, y 71 to 118     x 152 to 191, y 58 to 118  x 97 to 130, y 4 to 52
+``sfq_blist``    x 68 to 147, y 92 to 127   x 157 to 190, y 5 to 55    x 4 to 64, y 11 to 70
+``sfq_tag``      x 63 to 123, y 63 to 95    x 132 to 156, y 4 to 81    x 18 to 80, y 22 to 60
+``sfq_dequeue``  x 62 to 94, y 66 to 115    x 132 to 167, y 48 to 75   x 51 to 95, y 12 to 51
+===============  =========================  =========================  ========================
+
+The dispatcher lies as a band across the middle (x 71 to 130, y 41 to 71), and
+the AHB slave and its crossing rise from the AHB pins at the south edge's
+centre (x 80 to 93, y 3 to 54). The bitmaps of engines 0 and 1 sit below their
+banks. Engine 1's bucket lists and tag unit fill the empty south-east quarter,
+and engine 2's bitmap lies east of its macro row.
+
+.. figure:: floorplan.png
+   :width: 600px
+   :alt: Floorplan of the slice with macros, units and pins
+
+   The placed layout of commit aaff129 (stage 3_place), drawn by
+   ``make floorplan-picture``. Registers are coloured by unit: dispatcher
+   light green, AHB slave and crossing yellow, ``sfq_tag`` cyan,
+   ``sfq_qstate`` magenta, ``sfq_blist`` red, ``sfq_bitmap`` dark green and
+   ``sfq_dequeue`` purple. The banks are filled dark magenta and the heads and
+   tails dark red, in their units' colours. Logic cells keep no unit's name
+   and are grey. White dots are the pins.
+
+Power grid
+----------
 
 The supply grid uses M1 and M2 rails, straps that reach the macros' M4 pins,
 and M8 and M9 above them, with the block's supply pins on M9. Signals use M1
 to M7. Static IR drop is at most 3% on each rail with 1.5 mW for each macro.
+
+The rails follow the rows, and each layer above them carries VDD and VSS
+straps at the pitch in the table. The straps run across the whole core and
+over the macros, except on M5, where they stop at the macros' halos.
+
+=====  ==========  ==========  ==========  ====================================
+Layer  Direction   Width (um)  Pitch (um)  Job
+=====  ==========  ==========  ==========  ====================================
+M1     Along rows  0.018       0.54        Cell rails, one at each row edge
+M2     Along rows  0.018       0.54        Doubles the M1 rails
+M5     Vertical    0.12        5.4         First straps, stacked vias to M2
+M6     Horizontal  0.288       5.4
+M7     Vertical    0.544       10.8
+M8     Horizontal  1.6         21.6
+M9     Vertical    1.6         21.6        Supply pins of the block
+=====  ==========  ==========  ==========  ====================================
+
+The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9
+0.114 um, because closer cuts break the deck's via spacing on V6 and the GDS
+wires on V8.
+
+Each macro has a grid of its own, M5 straps 0.12 um wide at a 2.16 um pitch
+across its M4 supply pins, joined to M4 below and M6 above. Its halo of 0.3 um
+lies inside the rows' 1 um keep-out, so the rails next to a macro still get
+their vias up to M5.
+
+The supply pins are the M9 straps, nine for VDD and nine for VSS, 1.6 um wide
+at a 21.6 um pitch and running from y 2.151 to 128.529 um. The VDD straps
+stand at x 9.678 to 182.478 um, and each VSS strap lies 2.6 um west of its VDD
+strap (1.0 um apart). The top must feed every strap.
+
+Static drop
+^^^^^^^^^^^
+
+The limit is 3% of 0.7 V, 21 mV on each rail. At 0.7 V a macro at the plan's
+1.5 mW draws 2.1 mA. The ir check of the whole sign-off run loads every
+instance with its power in the workload at TT, 90.1 mW in all (129 mA on each
+rail, 14 mA for each M9 strap), and each macro carries the plan's 1.5 mW on
+top of its view's own figure. A bank then draws 4.59 mW (6.6 mA) and a heads
+or tails file 7.56 mW (10.8 mA). The M9 straps are the sources, so the drop
+builds up from V8 down.
+
+The worst place is a macro east of the last pair of straps. Engine 1's tails
+file spans x 184.6 to 192.9 um, while the last VDD strap is at 182.5 um and
+the last VSS strap at 179.9 um. Its VSS current must run about 9 um sideways.
+One M8 VSS strap crosses the file, and 8.8 um of it is 5.5 squares at
+0.401 ohm, 2.2 ohm. The six M6 VSS straps across the file share the current
+from the M7 strap at x 177.9 um, each 37.5 squares at 0.38 ohm (14.3 ohm),
+2.4 ohm for the six. The two paths in parallel give about 1.1 ohm, so the
+file's 10.8 mA drops about 12 mV, and the cells around it add to that. At
+1.5 mW alone the file's share would be about 2.4 mV. Two M8 VDD straps cross
+the same file, which is why VDD drops less. These sheet resistances are the
+ones that the ir check uses.
+
+===============================  ==============================  ======================
+Figure                           Value                           Run
+===============================  ==============================  ======================
+Limit on each rail               21 mV (3% of 0.7 V)             Plan
+Drop on VSS                      2.69% (18.8 mV), limit 3%       Whole sign-off
+Drop on VDD                      1.97% (13.8 mV)                 Whole sign-off
+Worst place, both rails          Engine 1's tails, x 188.76 um   Whole sign-off
+Power at TT, of it macros        90.1 mW, 72.9 mW                Whole sign-off
+Sideways drop of that file       About 12 mV                     Derived above
+===============================  ==============================  ======================
+
+The macros have typical views only, so their power and with it the drop are
+estimates.
+
+Clock trees
+-----------
+
+On the four-engine placement, a tree that the tree builder grew alone from the
+``core_clk`` pin came within 11 ps of the 380 ps limit before routing (run
+record Clock trees of the slice). So we build the top of the tree ourselves
+and let the tree builder build only below it. The clock buffers are LVT,
+``BUFx4f`` to ``BUFx16f``.
+
+Trunk
+^^^^^
+
+``core_clk`` runs from its north pin to a root buffer one row inside the core,
+down to a buffer at the die centre, out to a buffer in the middle of each half
+and from there to a tap in the middle of each quarter. Every tap is therefore
+four ``BUFx16f`` and, by these places, about 149 um of wire from the pin. The
+trunk buffers are fixed and not touched by repair. Each clock pin joins the tap
+of the quarter it lies in.
+
+==============================  =========================  ================
+Buffer                          Place (um)                 Sinks on its net
+==============================  =========================  ================
+``core_clk_root``               98.39, 127.71
+``core_clk_centre``             97.69, 65.07
+``core_clk_west``, ``_east``    48.38 and 146.02, 65.07
+Tap south-west                  48.22, 32.40               2,076
+Tap north-west                  48.22, 97.74               947
+Tap south-east                  146.39, 32.40              2,195
+Tap north-east                  146.39, 98.01              1,398
+==============================  =========================  ================
+
+The places (cell origins) and sink counts are those that the clock tree stage
+of aaff129 prints. The sinks are the flip-flops, clock gates and macro buffers
+that hang on the tap before the tree is built.
+
+Macros and clock gates
+^^^^^^^^^^^^^^^^^^^^^^
+
+Left to itself, the tree builder gives the macros a tree of their own, clocked
+well ahead of the flip-flops. So each of the 18 macro clock pins (``clk`` of a
+bank, ``wclk`` and ``rclk`` of a two-port file) is put behind a ``BUFx8`` of
+its own, 2 um out from the pin into the channel, and the tree builder balances
+that buffer like a clock gate.
+
+Each of the 888 clock gates gets the smallest size that drives its registers
+within 50 ps of slew, measured behind a first tree. A gate that no size serves
+goes back to ``ICGx1`` with a buffer tree of its own, which is built before the
+register trees so that they are balanced against it.
+
+=========  ======  ============================================
+Gate       Count   Note
+=========  ======  ============================================
+ICGx2      319
+ICGx3      372
+ICGx4      53
+ICGx5      24
+ICGx8DC    36
+ICGx1      84      With its own tree, 65.9 to 94.2 ps deep
+=========  ======  ============================================
+
+Inner clock nets, those that reach no register or macro, are routed on a
+rule of double spacing at the default width (216 nets in aaff129). A double
+width is no width of ASAP7's layer tables, so only the spacing is doubled. The
+leaf nets keep the default rule to reach the pins. Clock nets use M5 to M7.
+
+``fab_clk`` has one ``BUFx16f`` root at its south pin, one row inside the core
+(96.44, 2.16 um). Below it the tree builder uses 19 buffers for the 135 sinks,
+58.1 to 59.1 ps deep.
+
+Insertion budget
+^^^^^^^^^^^^^^^^
+
+The limit is 380 ps at SS at every flip-flop and macro clock pin. We split it
+into the trunk (the four trunk buffers and their wire), the branches (the tree
+builder's three to five levels below a tap, down to a clock gate, a macro
+buffer or a leaf buffer) and the leaves (that gate or buffer and whatever lies
+behind it), and keep the rest for routing and spread.
+
+The clock tree stage reports the tree builder's latency below each tap,
+branches and leaves together, and the latency behind each gate that has a tree
+of its own. The trunk is derived as the stage's insertion less the latency
+below the taps.
+
+==============================  ========  ==================================================
+Part                            Budget    Clock tree stage, aaff129, SS
+==============================  ========  ==================================================
+Trunk, pin to tap               140 ps    About 135 ps (derived)
+Branches                        100 ps    135.8 to 172.4 ps with the leaves, below the taps
+Leaves                          100 ps    65.9 to 94.2 ps behind an ICGx1 with a tree
+Routing and spread              40 ps
+Whole tree                      380 ps    269.8 to 308.8 ps, mean 287.7, skew 39.0 ps
+==============================  ========  ==================================================
+
+The stage estimates wires from placement. After routing, on extracted wires,
+the tree came out earlier and left 80 ps of the budget at the latest pin.
+
+======================================  ============================  =============================
+Figure                                  Value                         Run
+======================================  ============================  =============================
+``core_clk`` insertion at SS            257.7 to 299.5 ps             ``make check-clock``
+``core_clk`` skew at SS                 41.8 ps                       ``make check-clock``
+Clock latency, mean arrival at SS       258.3 ps                      Whole sign-off
+Clock skew                              36.0 ps                       Whole sign-off
+Clock-pin slew at TT                    46.8 ps (limit 60 ps)         Whole sign-off
+``fab_clk`` mean arrival at SS          80.7 ps                       Whole sign-off
+Clock buffers                           1,072                         Clock tree stage
+======================================  ============================  =============================
+
+Spare cells
+-----------
+
+The block will see metal-only ECOs after it is handed over, so it carries
+spare gates. We insert them by script after global placement, before the scan
+chains are stitched, so that the detailed placement and every later stage
+treat them like any other cell.
+
+A cluster holds one gate of each of the eight functions that the netlist uses
+most, each in the drive that the netlist uses most for it, and one
+``TIELOx1`` that ties every input of the cluster low. Registers, clock gates,
+adders, ties and buffers are left out of the count. A flip-flop or a clock
+gate would have to join the clock tree and a scan chain to be of use, and a
+buffer can be made from a spare AND2 or OR2.
+
+========  ===========================  ====================
+Function  Spare cell                   Uses in the netlist
+========  ===========================  ====================
+INV       ``INVx1_ASAP7_75t_R``        13,509
+OA211     ``OA211x2_ASAP7_75t_R``      4,253
+AO21      ``AO21x1_ASAP7_75t_R``       4,200
+AO32      ``AO32x1_ASAP7_75t_R``       4,125
+OA331     ``OA331x1_ASAP7_75t_R``      2,971
+AND2      ``AND2x2_ASAP7_75t_R``       2,666
+OA332     ``OA332x1_ASAP7_75t_R``      2,316
+OR2       ``OR2x2_ASAP7_75t_R``        1,911
+========  ===========================  ====================
+
+The clusters stand on a 12 um grid over the box that holds the middle 90% of
+the registers of each engine and of the dispatcher, as global placement left
+them. A grid point on a macro or its 1 um keep-out is skipped. At 12 um every
+point of a unit's box has a spare of every function within 8.5 um. The cells and their tie nets are
+``dont_touch``, so repair neither sizes nor removes them.
+
+==========  ================================  ======  ========
+Unit        Box, x and y (um)                 Grid    Clusters
+==========  ================================  ======  ========
+Engine 0    12.1 to 142.9, 69.3 to 125.2      11 x 5  39
+Engine 1    132.6 to 189.7, 5.5 to 99.6       5 x 8   37
+Engine 2    6.4 to 126.3, 7.7 to 68.3         10 x 5  44
+Dispatcher  70.9 to 130.5, 41.3 to 70.8       5 x 2   10
+==========  ================================  ======  ========
+
+That gives 130 clusters and 1,170 cells, 115.6 um2 or 1.01% of the 11,488.3 um2
+of standard cells in the placed netlist (spare-cell stage, layout of commit
+aaff129). The outline is a setting, so the spares raise the utilization by
+half a point and move nothing else.
 
 Scan
 ----
