@@ -13,16 +13,16 @@ sfq_slice,bench_held_credit_wait_cycles,5
 sfq_slice,bench_r9_credit_interval_cycles,4
 sfq_slice,bench_r9_credit_to_decision_cycles,5
 sfq_slice,bench_r9_decision_interval_cycles,4
-sfq_slice,cell_area_um2,12011.7
+sfq_slice,cell_area_um2,12163.6
 sfq_slice,core_area_um2,23991.2
 sfq_slice,die_area_um2,25615.9
 sfq_slice,excepted_endpoints,316
 sfq_slice,exceptions,9
-sfq_slice,hold_slack_ns,0.009036
+sfq_slice,hold_slack_ns,0.01027
 sfq_slice,max_delays_ns,13.409
 sfq_slice,period_ns,0.909
-sfq_slice,power_mw,89.6822
-sfq_slice,setup_slack_ns,0.031101
+sfq_slice,power_mw,90.0849
+sfq_slice,setup_slack_ns,0.030579
 sfq_slice,synth_cells,67978
 sfq_slice,timed_endpoints,68984
-sfq_slice,wire_length_um,455635
+sfq_slice,wire_length_um,456500
