@@ -4,7 +4,7 @@ Williwaw-SFQ slice integration notes
 The slice ``sfq_slice`` is a hard block of three start-time fair queuing
 engines behind one dispatcher, with an AHB-Lite slave for configuration. It is
 placed and routed flat on ASAP7, 196.02 um wide and 130.68 um high, with
-74,600 instances in its netlist, 12 of them SRAM macros. The core runs at
+76,007 instances in its netlist, 12 of them SRAM macros. The core runs at
 909 ps and the AHB slave at 2.5 ns on a clock of its own. Signals are routed on
 M2 to M7 and the supply grid reaches M9, where the block's supply pins are.
 
@@ -14,16 +14,17 @@ derivation of the budgets in the specification (Williwaw-SFQ specification,
 section Timing budgets).
 
 Every figure below was read from the views of the layout of commit
-``056bf70``, built by ``make views``.
+``aaff129``, built by ``make views``.
 
 Views
 -----
 
 ``make views THREADS=4`` writes the views into ``build/views`` from the
-flow's final database, ``build/pnr/6_final.odb``, in about 80 s and under
-1.2 GB. Each view is written again only when the content of the database, the
-views script, the kit or the constraints changes. The same target then checks
-the views and writes their SHA-256 sums into ``sfq_slice.sha256``.
+flow's final database, ``build/pnr/6_final.odb``. Its six sessions take 52 s
+in all, and none needs more than 1.2 GB. Each view is written again only when
+the content of the database, the views script, the kit or the constraints
+changes. The same target then checks the views and writes their SHA-256 sums
+into ``sfq_slice.sha256``.
 
 .. list-table::
    :header-rows: 1
@@ -39,8 +40,8 @@ the views and writes their SHA-256 sums into ``sfq_slice.sha256``.
      - 
    * - Abstract
      - ``sfq_slice.lef``
-     - ``write_abstract_lef`` on the final database, with the signal pins,
-       the supply pins and the routed metal as merged obstructions
+     - Abstract of the final database, with the signal pins, the supply pins
+       and the routed metal as merged obstructions
      - 
    * - Netlist
      - ``sfq_slice.v``
@@ -49,17 +50,16 @@ the views and writes their SHA-256 sums into ``sfq_slice.sha256``.
      - 
    * - Parasitics
      - ``sfq_slice.spef``
-     - ``extract_parasitics`` with the kit's extraction rules, then
-       ``write_spef`` (75,918 nets)
+     - Extraction with the kit's rules, written as SPEF (76,301 nets)
      - Every corner
    * - Timing models
      - ``sfq_slice_SS.lib``, ``sfq_slice_TT.lib``, ``sfq_slice_FF.lib``
-     - ``write_timing_model`` in function mode, one session for each corner,
+     - Extracted timing model in function mode, one session for each corner,
        on the SPEF above
      - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
    * - Constraints
      - ``sfq_slice_func.sdc``, ``sfq_slice_shift.sdc``
-     - ``write_sdc`` after the project's constraints were read in that mode on
+     - Written out after the project's constraints were read in that mode on
        the routed clock tree and the SPEF above
      - SS and FF, as the flow reads them
 
@@ -176,10 +176,9 @@ budgets assume, sees the budgets as the SDC states them.
 
 The arcs carry no on-chip variation derate. The block is closed with 0.95
 early and 1.05 late on cells and wires (0.90 and 1.10 on the macros), and the
-top should put its own derate on the slice's instance. In the TT model
-``enq_ready`` leaves 412.1 ps after the clock pin (no clock transition,
-4 fF). Flat timing of the routed block gives 413.5 ps without the derate and
-434.2 ps with it.
+top should put its own derate on the slice's instance. In the TT model, for
+example, ``enq_ready`` leaves 424.9 ps after the clock pin (no clock
+transition, 4 fF).
 
 The table gives the worst figure over each group's bits, read from the models
 at 20 ps on clock and data and at the 4 fF load. Setup and hold are the
@@ -198,79 +197,80 @@ earliest arc.
    * - ``enq_valid``, ``enq_data``
      - ``core_clk``
      - Setup, hold
-     - 101.5, 148.0
-     - 48.6, 122.6
-     - 23.7, 108.3
+     - 111.5, 145.7
+     - 56.2, 120.6
+     - 30.2, 106.4
    * - ``enq_ready``
      - ``core_clk``
      - Clock to output, latest and earliest
-     - 569.8, 458.9
-     - 417.3, 333.7
-     - 329.7, 260.6
+     - 605.0, 483.6
+     - 430.2, 347.9
+     - 331.6, 269.1
    * - ``crd_valid``, ``crd_engine``
      - ``core_clk``
      - Setup, hold
-     - -5.6, 166.5
-     - -17.2, 128.2
-     - -21.0, 109.5
+     - 24.8, 163.5
+     - -0.8, 129.3
+     - -12.1, 110.8
    * - ``crd_ready``
      - ``core_clk``
      - Clock to output, latest and earliest
-     - 571.2, 431.5
-     - 421.3, 312.8
-     - 336.4, 244.4
+     - 567.0, 454.0
+     - 412.2, 328.2
+     - 324.8, 254.7
    * - ``dec_ready``
      - ``core_clk``
      - Setup, hold
-     - 24.2, 174.2
-     - 6.1, 132.0
-     - 1.0, 111.4
+     - 20.9, 175.9
+     - 2.3, 135.5
+     - -3.9, 114.1
    * - ``dec_valid``, ``dec_engine``, ``dec_queue``
      - ``core_clk``
      - Clock to output, latest and earliest
-     - 562.2, 415.1
-     - 414.8, 299.5
-     - 331.0, 232.1
+     - 569.6, 438.7
+     - 414.2, 315.7
+     - 326.3, 244.0
    * - AHB inputs
      - ``fab_clk``
      - Setup, hold
-     - 552.4, 42.9
-     - 350.6, 39.0
-     - 242.3, 33.7
+     - 538.7, 24.0
+     - 344.5, 24.8
+     - 240.2, 22.4
    * - AHB outputs
      - ``fab_clk``
      - Clock to output, latest and earliest
-     - 472.3, 224.9
-     - 320.6, 159.5
-     - 235.4, 122.1
+     - 458.6, 207.0
+     - 309.6, 146.2
+     - 225.9, 111.3
    * - ``scan_in[14:0]``
      - ``core_clk``
      - Setup, hold
-     - 37.7, 167.0
-     - 4.9, 128.0
-     - -17.8, 108.3
+     - 49.6, 170.1
+     - 14.1, 130.7
+     - -11.0, 112.7
    * - ``scan_out[14:0]``
      - ``core_clk``
      - Clock to output, latest and earliest
-     - 620.3, 444.5
-     - 435.1, 317.3
-     - 332.4, 243.6
+     - 620.7, 428.7
+     - 436.5, 307.7
+     - 334.5, 237.8
    * - ``scan_in[15]``
      - ``fab_clk``
      - Setup, hold
-     - 28.2, 42.1
-     - 11.6, 34.8
-     - -0.5, 31.6
+     - 60.7, 12.7
+     - 34.6, 13.4
+     - 16.7, 14.0
    * - ``scan_out[15]``
      - ``fab_clk``
      - Clock to output, latest and earliest
-     - 404.1, 385.8
-     - 277.2, 264.8
-     - 205.2, 196.4
+     - 381.0, 361.3
+     - 259.8, 247.6
+     - 190.9, 182.5
 
 The models were written without driving cells, so only the top's own drivers
-count. The pins load the top with at most 5.4 fF on signals and 2.5 to 3.0 fF
-on the clocks.
+count. The pins load the top with at most 5.5 fF on signals and 2.5 to 3.0 fF
+on the clocks. The exception is ``scan_en`` with up to 34.2 fF, of which
+31.9 fF is the block's own wire to the four buffers at the root of its tree.
 
 Clocks and resets
 -----------------
@@ -293,21 +293,21 @@ top.
    * - ``core_clk``
      - 909 ps, 10 ns
      - 27 ps, 8 ps
-     - 223.0 to 278.4 ps
-     - 166.6 to 210.0 ps
-     - 134.3 to 171.3 ps
-     - 887.5, 672.1, 583.3 ps
+     - 227.5 to 280.2 ps
+     - 171.1 to 210.9 ps
+     - 138.9 to 173.4 ps
+     - 891.4, 681.6, 590.5 ps
    * - ``fab_clk``
      - 2.5 ns, 10 ns
      - 75 ps, 8 ps
-     - 92.6 to 98.7 ps
-     - 71.2 to 76.0 ps
-     - 58.7 to 62.9 ps
-     - 749.0, 521.3, 394.8 ps
+     - 74.0 to 79.8 ps
+     - 57.2 to 62.4 ps
+     - 47.6 to 52.4 ps
+     - 750.7, 522.4, 395.3 ps
 
 The insertion is the models' shortest and longest clock tree path for a rising
 edge at 20 ps, without derate. The minimum period is the block's own, with its
-derates and uncertainty, so at SS the core has 21.5 ps to spare at 909 ps.
+derates and uncertainty, so at SS the core has 17.6 ps to spare at 909 ps.
 The top's tree should reach the neighbours of each link at about the core
 clock's insertion, so that the budgets above hold.
 
@@ -316,8 +316,8 @@ asynchronously and released through synchronizers inside the block. The SDC
 bounds each by one period of its clock from the pin and gives it no hold
 check. In the models each reset shows as a setup arc to its clock and as
 combinational arcs to the outputs that it forces low: ``core_rst_n`` to
-``enq_ready``, ``crd_ready`` and ``dec_valid`` (166.4 to 189.3 ps at SS), and
-``fab_rst_n`` to ``ahb_hreadyout`` (158.4 ps at SS). Each reset must be held
+``enq_ready``, ``crd_ready`` and ``dec_valid`` (195.8 to 218.7 ps at SS), and
+``fab_rst_n`` to ``ahb_hreadyout`` (161.4 ps at SS). Each reset must be held
 low for at least 8 ns.
 
 Supply
@@ -367,13 +367,87 @@ The kit's macro layouts are empty, so the GDS holds the macros as empty cells
 at their places. The real memories must be merged into it before DRC and LVS
 of the chip.
 
+Spare cells
+-----------
+
+The netlist holds 1,170 spare cells for later metal-only changes, in 130
+clusters of nine. A cluster has one cell for each of the eight gate functions
+that the netlist uses most, each in the drive that the netlist uses most for
+it, and a tie cell that holds every input of the cluster low. All are ASAP7
+RVT cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Name suffix
+   * - ``INVx1_ASAP7_75t_R``
+     - ``INV``
+   * - ``OA211x2_ASAP7_75t_R``
+     - ``OA211``
+   * - ``AO21x1_ASAP7_75t_R``
+     - ``AO21``
+   * - ``AO32x1_ASAP7_75t_R``
+     - ``AO32``
+   * - ``OA331x1_ASAP7_75t_R``
+     - ``OA331``
+   * - ``AND2x2_ASAP7_75t_R``
+     - ``AND2``
+   * - ``OA332x1_ASAP7_75t_R``
+     - ``OA332``
+   * - ``OR2x2_ASAP7_75t_R``
+     - ``OR2``
+   * - ``TIELOx1_ASAP7_75t_R``
+     - ``tie``
+
+The clusters were placed after global placement, on a 12 um grid
+over each engine and over the dispatcher. Each grid spans the box that holds
+the middle 90% of the unit's registers, and grid points on a macro or within
+its 1 um halo were skipped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Grid, columns by rows
+     - Clusters
+   * - Engine 0
+     - 11 by 5
+     - 39
+   * - Engine 1
+     - 5 by 8
+     - 37
+   * - Engine 2
+     - 10 by 5
+     - 44
+   * - Dispatcher
+     - 5 by 2
+     - 10
+
+Together the spares take 115.6 um2, which is 1.01% of the 11,488.3 um2 of
+standard cells in the placed netlist before they were added. An instance is
+named ``spare_<unit>_<row>_<column>_<suffix>``, where the unit is
+``engine0``, ``engine1``, ``engine2`` or ``dispatch`` (for example
+``spare_dispatch_0_0_AO21`` or ``spare_engine1_2_3_tie``). The tie cell of a
+cluster drives the net ``spare_<unit>_<row>_<column>_low``. The cells and
+their tie nets are dont_touch, and the outputs of the spare gates are left
+unconnected. Since the spares are instances of ``sfq_slice.v``, a metal-only
+change at the top can connect to them by name. There are no spare
+flip-flops.
+
+The final layout has already been through a post-route ECO stage, which
+repaired hold to 11 ps at FF on the flow's own extraction. It added 21 hold
+buffers on scan inputs of registers and resized eight input buffers (seven on
+``ahb_hwdata`` and the one on ``scan_in[15]``). The views were written after
+that stage.
+
 What the views leave out
 ------------------------
 
 * On-chip variation derates. The top applies its own, as described under
   Timing models.
-* Exceptions with ``-through`` or ``-to``. ``write_timing_model`` leaves them
-  out and warns that a model may then be too tight. In this block they bound
+* Exceptions with ``-through`` or ``-to``. The models are written without
+  them, so a model may be tighter than the block. In this block they bound
   only the internal crossing, so no port arc is affected.
 * A shift-mode model, and any power or leakage data in the models.
 * Separate RC corners. The SPEF is the one extraction of the kit's only rules.
