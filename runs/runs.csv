@@ -35,3 +35,5 @@ signoff_second,a1ee5ec,6_final,23.0,0,9.2,,0,16087,75788,whole sign-off in both 
 flow_report_corners,43be876,6_final,16.5,0,9.9,,0,16087,75736,same layout; the flow's report now times the fast corner on extracted wires (was -19.4 ps hold without them)
 rtl_freeze,056bf70,6_final,31.1,0,9.0,,0,15968,74521,RTL frozen at 0b2d9a8; whole sign-off in both modes at SS TT FF gives SIGNOFF PASS (28 passed); IR 2.69%; 89.7 mW; flow's own report +21.5 ps setup and +9.2 ps hold
 make_signoff_clean,b88d7b0,6_final,31.1,0,9.0,,0,15968,74521,make signoff from a clean clone with an empty home: every stage rebuilt; SIGNOFF PASS (28 passed) with the same figures as rtl_freeze; 49 min at 8 threads
+spares_eco_first,dce21aa,6_final,30.6,0,9.5,,0,16118,75793,130 spare clusters (1170 cells) after global placement and the first post-route ECO (5 input buffers resized; flow hold 9.4 to 10.1 ps); whole sign-off with the release bars SIGNOFF PASS (29 passed)
+closure,aaff129,6_final,30.6,0,10.3,,0,16120,75814,ECO hold margin 11 ps: 21 hold buffers on scan inputs and 8 input buffers resized; 60 nets rerouted; make signoff-record SIGNOFF PASS (28 passed); IR 2.69%; 90.1 mW; flow +17.6 ps setup and +11.1 ps hold
