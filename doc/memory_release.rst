@@ -59,8 +59,10 @@ Latency
 
 The queue-state read now passes the bank select of two macros, and both banks
 sit beside the tag unit. The testbench measures both latency limits at the
-ports (sign-off's bench check on the RTL, ``+test=workload`` and
-``+test=even_bank``, commit 80de413).
+ports, in the bench check of the sign-off on the RTL (``+test=workload`` and
+``+test=even_bank``). The figures below are from the sign-off of the layout of
+commit aaff129, on the RTL frozen at 0b2d9a8 (run record Closure of the
+slice), and match those first measured at commit 80de413.
 
 .. list-table::
    :header-rows: 1
