@@ -14,7 +14,9 @@ derivation of the budgets in the specification (Williwaw-SFQ specification,
 section Timing budgets).
 
 Every figure below was read from the views of the layout of commit
-``aaff129``, built by ``make views``.
+``aaff129``, built by ``make views``. Release 1.0 (commit ``aa34533``)
+rebuilds the same views from a clean clone, with the same contents (run record
+Release 1.0).
 
 Views
 -----

@@ -60,9 +60,9 @@ Latency
 The queue-state read now passes the bank select of two macros, and both banks
 sit beside the tag unit. The testbench measures both latency limits at the
 ports, in the bench check of the sign-off on the RTL (``+test=workload`` and
-``+test=even_bank``). The figures below are from the sign-off of the layout of
-commit aaff129, on the RTL frozen at 0b2d9a8 (run record Closure of the
-slice), and match those first measured at commit 80de413.
+``+test=even_bank``). The figures below are from the release sign-off of commit
+aa34533, on the RTL frozen at 0b2d9a8 (run record Release 1.0), and match
+those first measured at commit 80de413.
 
 .. list-table::
    :header-rows: 1

@@ -75,6 +75,15 @@ DEF before and after the stage found wiring changed on 38 nets and 21 new nets,
 and on no other net. The detailed router needed one pass to clear one
 violation. The stage takes 36 s and 2.2 GB at eight threads.
 
+To see the other branch, the stage was run once more by hand with the
+repaired database as its input and a scratch results folder. It found no
+violation and wrote the input back unchanged (the two databases compare equal
+byte for byte)::
+
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0033] No hold violations found.
+    eco: nothing to repair, the routed database is written unchanged
+
 Sign-off
 --------
 

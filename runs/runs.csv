@@ -37,3 +37,4 @@ rtl_freeze,056bf70,6_final,31.1,0,9.0,,0,15968,74521,RTL frozen at 0b2d9a8; whol
 make_signoff_clean,b88d7b0,6_final,31.1,0,9.0,,0,15968,74521,make signoff from a clean clone with an empty home: every stage rebuilt; SIGNOFF PASS (28 passed) with the same figures as rtl_freeze; 49 min at 8 threads
 spares_eco_first,dce21aa,6_final,30.6,0,9.5,,0,16118,75793,130 spare clusters (1170 cells) after global placement and the first post-route ECO (5 input buffers resized; flow hold 9.4 to 10.1 ps); whole sign-off with the release bars SIGNOFF PASS (29 passed)
 closure,aaff129,6_final,30.6,0,10.3,,0,16120,75814,ECO hold margin 11 ps: 21 hold buffers on scan inputs and 8 input buffers resized; 60 nets rerouted; make signoff-record SIGNOFF PASS (28 passed); IR 2.69%; 90.1 mW; flow +17.6 ps setup and +11.1 ps hold
+release_1_0,aa34533,6_final,30.6,0,10.3,,0,16120,75814,make signoff from a clean clone with an empty home and the release bars: every stage rebuilt; SIGNOFF PASS (29 passed; lock passed); figures equal to closure; 58 min at 8 threads

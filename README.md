@@ -29,9 +29,11 @@ The RTL is frozen at commit 0b2d9a8 (runs/rtl_freeze.rst). An RTL change
 needs a reason from a report, a review or a failing test, written in its
 commit and its run record.
 
-One whole sign-off run on the layout of commit aaff129, in both modes at SS,
-TT and FF, gave **SIGNOFF PASS** (28 checks passed; runs/closure.rst). The
-figures below are from that run unless another command is named.
+`make signoff` from a clean clone of the release commit aa34533, whose layout
+is that of commit aaff129, ran the sign-off command with the release bars in
+both modes at SS, TT and FF and gave **SIGNOFF PASS** (29 checks passed;
+runs/release_1_0.rst). The figures below are from that run unless another
+command is named.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
@@ -66,9 +68,11 @@ item; it is empty.
 
 ## Release 1.0
 
-Release 1.0 is the layout of commit aaff129, rebuilt from a clean clone by
-`make signoff`, which ends in the sign-off command with the release bars: any
-open item or unmet goal fails it. The release record is in runs/.
+Release 1.0 is commit aa34533, with the layout of commit aaff129. `make
+signoff` rebuilds it from a clean clone and ends in the sign-off command with
+the release bars, so any open item or unmet goal fails it. The release record
+is runs/release_1_0.rst, and runs/closure.rst gives the closure work, the ECO
+rounds and the worst paths.
 
 The hand-off set is built by `make views` into `build/views` and is not
 committed. The integration notes (doc/integration.rst) give each view's
