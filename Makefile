@@ -5,14 +5,22 @@ BUILD    := build
 KIT      := $(BUILD)/kit
 THREADS  ?= 8
 ENGINES  ?= 3
+DESIGN   ?= design.json
 
-export TOP BUILD KIT THREADS ENGINES
+export TOP BUILD KIT THREADS ENGINES DESIGN
 
 .PHONY: all help
 all: place
 
 help:
 	@echo "make kit | synth | floorplan | place | cts | route | finish | bench | model | ci | signoff | check-*"
+
+# The four-engine derivative: its own top, design file and build folder, on the same kit. Any target
+# with -slice4 appended runs for it, such as make place-slice4 or make signoff-slice4.
+SLICE4 := TOP=sfq_slice4 ENGINES= DESIGN=design_slice4.json BUILD=$(BUILD)/sfq_slice4 KIT=$(KIT) \
+          SDC_FILE=constraints/sfq_slice4.sdc
+%-slice4:
+	$(MAKE) --no-print-directory $* $(SLICE4)
 
 # Tool recipes are kept apart, so that the tools can change without touching this file.
 -include tools/*.mk

@@ -1,5 +1,6 @@
 #!/usr/bin/env tclsh
-# Prints one field of design.json (top, files or inc), as words for make
+# Prints one field of the design file (top, files or inc), as words for make. DESIGN names the file,
+# design.json by default.
 
 package require json
 
@@ -9,12 +10,14 @@ if {$field ni {top files inc}} {
     exit 1
 }
 
+set design_file [expr {[info exists ::env(DESIGN)] && $::env(DESIGN) ne "" ? $::env(DESIGN) : "design.json"}]
+
 # Before design.json is written, the RTL folder stands in for it.
-if {![file exists design.json]} {
-    puts stderr "design_files: no design.json, taking rtl/*.sv"
+if {![file exists $design_file]} {
+    puts stderr "design_files: no $design_file, taking rtl/*.sv"
     set design [dict create top sfq_slice files [lsort [glob rtl/*.sv]] inc {}]
 } else {
-    set channel [open design.json r]
+    set channel [open $design_file r]
     set design [json::json2dict [read $channel]]
     close $channel
 }
