@@ -15,7 +15,7 @@ EQCHECK_LIBS = $(realpath $(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(K
 equivalence: synth
 	rm -rf $(SYNTH_DIR)/$(EQUIVALENCE_NAME)
 	mkdir -p $(SYNTH_DIR)/$(EQUIVALENCE_NAME)
-	gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQCHECK_LIBS)) -G ENGINES=$(ENGINES) $(addprefix -I ,$(RTL_INC)) \
+	gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQCHECK_LIBS)) $(if $(ENGINES),-G ENGINES=$(ENGINES)) $(addprefix -I ,$(RTL_INC)) \
 	    --remove-port scan_out --findings $(SYNTH_DIR)/$(EQUIVALENCE_NAME)/ref.findings \
 	    -o $(SYNTH_DIR)/$(EQUIVALENCE_NAME)/ref.v $(RTL_FILES)
 	perl -0pe 's/^(module\s+$(TOP)\s*\((?:(?!\);).)*?)\s*,\s*scan_out\b/$$1/ms; s/^(\s*)output(\s+\[[^\]]*\])?\s+scan_out\s*;/$$1wire$$2 scan_out;/m' \

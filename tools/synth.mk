@@ -3,20 +3,21 @@
 SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_SDC := $(SYNTH_DIR)/$(TOP).sdc
-SDC_FILE := constraints/sfq_slice.sdc
-RTL_FILES := $(shell tclsh flow/design_files.tcl files)
-RTL_INC := $(shell tclsh flow/design_files.tcl inc)
+SDC_FILE ?= constraints/$(TOP).sdc
+RTL_FILES := $(shell DESIGN=$(DESIGN) tclsh flow/design_files.tcl files)
+RTL_INC := $(shell DESIGN=$(DESIGN) tclsh flow/design_files.tcl inc)
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
 	@cat $(SYNTH_DIR)/summary.txt
 
-# ENGINES is not in any file, so its value is kept in one that changes only with it.
+# ENGINES is not in any file, so its value is kept in one that changes only with it. A top without the
+# parameter, such as the four-engine derivative, leaves it empty.
 $(SYNTH_DIR)/parameters: FORCE
 	@mkdir -p $(@D)
 	@echo "ENGINES=$(ENGINES)" | cmp -s - $@ || echo "ENGINES=$(ENGINES)" > $@
 
-$(SYNTH_NETLIST): tools/synth.tcl $(SDC_FILE) $(RTL_FILES) $(wildcard design.json) $(KIT)/kit.manifest $(SYNTH_DIR)/parameters
+$(SYNTH_NETLIST): tools/synth.tcl $(SDC_FILE) $(RTL_FILES) $(wildcard $(DESIGN)) $(KIT)/kit.manifest $(SYNTH_DIR)/parameters
 	rm -rf $(SYNTH_DIR)/stages
 	TMPDIR=/tmp TOP=$(TOP) SYNTH_DIR=$(SYNTH_DIR) KIT=$(KIT) ENGINES=$(ENGINES) THREADS=$(THREADS) \
 	    SDC=$(SDC_FILE) RTL_FILES="$(RTL_FILES)" RTL_INC="$(RTL_INC)" \

@@ -16,7 +16,10 @@ read_lef [concat [list $kit_tech_lef] [lrange $kit_cell_lefs 0 1] $kit_macro_lef
 flow_source $kit_rc_tcl
 
 # RTL
-set sources [list -top $top -parameter ENGINES=$::env(ENGINES)]
+set sources [list -top $top]
+if {$::env(ENGINES) ne ""} {
+    lappend sources -parameter ENGINES=$::env(ENGINES)
+}
 foreach folder $::env(RTL_INC) {
     lappend sources -include $folder
 }
