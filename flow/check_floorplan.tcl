@@ -94,8 +94,9 @@ foreach inst [$block getInsts] {
     dict set by_name [plain [$inst getName]] $inst
   }
 }
+set slice_prefix [expr {[info exists ::env(SLICE_PREFIX)] ? $::env(SLICE_PREFIX) : ""}]
 set engines 0
-while {[dict exists $by_name "g_engine\[$engines\].u_engine.u_qstate.u_bank0.u_ram"]} {
+while {[dict exists $by_name "${slice_prefix}g_engine\[$engines\].u_engine.u_qstate.u_bank0.u_ram"]} {
   incr engines
 }
 verdict [expr {$engines > 0 && [llength $macros] == 4 * $engines}] \
@@ -119,7 +120,8 @@ foreach inst $macros {
   set x1 [um [$box xMax]]
   set y1 [um [$box yMax]]
   if {![regexp {^g_engine\[([0-9]+)\]\.u_engine\.(u_qstate\.u_bank[01]|u_blist\.u_heads|u_blist\.u_tails)\.u_ram$} \
-          $name -> engine path]} {
+          [string range $name [string length $slice_prefix] end] -> engine path] ||
+      [string range $name 0 [string length $slice_prefix]-1] ne $slice_prefix} {
     lappend off_edge "$name belongs to no engine"
     continue
   }
@@ -158,8 +160,8 @@ foreach inst $macros {
 }
 for {set engine 0} {$engine < $engines} {incr engine} {
   foreach {west east} {u_qstate.u_bank0 u_qstate.u_bank1 u_blist.u_heads u_blist.u_tails} {
-    set a "g_engine\[$engine\].u_engine.$west.u_ram"
-    set b "g_engine\[$engine\].u_engine.$east.u_ram"
+    set a "${slice_prefix}g_engine\[$engine\].u_engine.$west.u_ram"
+    set b "${slice_prefix}g_engine\[$engine\].u_engine.$east.u_ram"
     if {![dict exists $by_name $a] || ![dict exists $by_name $b] ||
         [[[dict get $by_name $a] getBBox] xMax] >= [[[dict get $by_name $b] getBBox] xMin]} {
       lappend facing "engine $engine: $west is not west of $east"

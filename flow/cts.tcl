@@ -42,6 +42,7 @@ set row [um [[[lindex [$block getRows] 0] getSite] getHeight]]
 # The tree builder gives macros a tree of their own, clocked far ahead of the flops. Behind a buffer of
 # its own, each macro clock pin is instead a sink like a clock gate, balanced with the time behind it.
 set macro_buffers {}
+set macro_of_buffer {}
 foreach port {core_clk fab_clk} {
   set net [[$block findBTerm $port] getNet]
   foreach iterm [$net getITerms] {
@@ -56,6 +57,7 @@ foreach port {core_clk fab_clk} {
     $iterm disconnect
     $iterm connect [add_clock_buffer $name $::env(CTS_MACRO_BUFFER) [expr {[um $pin_x] + 2 * $outward}] [um $pin_y] $net]
     lappend macro_buffers $name
+    dict set macro_of_buffer $name [$macro getName]
   }
 }
 puts "cts: [llength $macro_buffers] macro clock pins behind buffers of their own"
@@ -79,12 +81,32 @@ foreach {side sign_x} {west -1 east 1} {
 }
 set centre_x_dbu [expr {round($centre_x * $dbu)}]
 set centre_y_dbu [expr {round($centre_y * $dbu)}]
+# With CLOCK_TAPS = engine, every clock pin of an engine, its macros' buffers included, joins the tap of
+# the engine's quarter wherever it is placed, so that no path inside an engine crosses between taps.
+# Engines 0 and 1 stand in the north half, 0 and 2 in the west. Other pins join the tap of their quarter.
+set slice_prefix [expr {[info exists ::env(SLICE_PREFIX)] ? $::env(SLICE_PREFIX) : ""}]
+set engine_quarters {0 northwest 1 northeast 2 southwest 3 southeast}
+if {$::env(CLOCK_TAPS) ni {location engine}} {
+  error "CLOCK_TAPS is $::env(CLOCK_TAPS), not location or engine"
+}
+set by_engine 0
 foreach iterm $sinks {
+  set name [[$iterm getInst] getName]
+  if {[dict exists $macro_of_buffer $name]} {
+    set name [dict get $macro_of_buffer $name]
+  }
   lassign [[$iterm getInst] getLocation] x y
   set quarter [expr {$y < $centre_y_dbu ? "south" : "north"}][expr {$x < $centre_x_dbu ? "west" : "east"}]
+  set local [string range $name [string length $slice_prefix] end]
+  if {$::env(CLOCK_TAPS) eq "engine" && [string equal -length [string length $slice_prefix] $slice_prefix $name]
+      && [regexp {^g_engine\\?\[([0-9])\\?\]} $local -> engine]} {
+    set quarter [dict get $engine_quarters $engine]
+    incr by_engine
+  }
   $iterm disconnect
   $iterm connect [dict get $taps $quarter]
 }
+puts "cts: core_clk taps by $::env(CLOCK_TAPS), $by_engine sinks placed on their engine's tap"
 dict for {quarter net} $taps {
   puts "cts: core_clk tap $quarter, [expr {[llength [$net getITerms]] - 1}] sinks"
 }

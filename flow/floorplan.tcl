@@ -61,8 +61,10 @@ puts [format "floorplan: utilization %.2f%% (target %s%%)" \
   [expr {100.0 * ($cell_area + $scan_area + $macro_area) / $core_area}] $::env(CORE_UTILIZATION)]
 
 # engines and their macros
+# The four-engine derivative holds the slice under an instance of its own, whose name is the prefix.
+set slice_prefix [expr {[info exists ::env(SLICE_PREFIX)] ? $::env(SLICE_PREFIX) : ""}]
 set engines 0
-while {[$block findInst "g_engine\[$engines\].u_engine.u_qstate.u_bank0.u_ram"] ne "NULL"} {
+while {[$block findInst "${slice_prefix}g_engine\[$engines\].u_engine.u_qstate.u_bank0.u_ram"] ne "NULL"} {
   incr engines
 }
 set macro_count 0
@@ -77,7 +79,7 @@ if {$engines < 1 || $macro_count != 4 * $engines} {
 puts "floorplan: $engines engines, $macro_count macros"
 
 proc engine_macro {engine path master} {
-  set inst [$::block findInst "g_engine\[$engine\].u_engine.$path.u_ram"]
+  set inst [$::block findInst "${::slice_prefix}g_engine\[$engine\].u_engine.$path.u_ram"]
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
     error "engine $engine has no $master at $path"
   }

@@ -15,10 +15,11 @@ gui::set_display_controls "Misc/Instances/*" visible false
 gui::set_display_controls "Tracks/*" visible false
 
 # units, in the groups and colours of the layout picture
+set slice_prefix [expr {[info exists ::env(SLICE_PREFIX)] ? $::env(SLICE_PREFIX) : ""}]
 set group 0
-foreach patterns {
-  u_dispatch.* {u_ahb.* u_cfg_sync.*} *.u_tag.* *.u_qstate.* *.u_blist.* *.u_bitmap.* *.u_dequeue.*
-} {
+foreach patterns [subst -nocommands {
+  ${slice_prefix}u_dispatch.* {${slice_prefix}u_ahb.* ${slice_prefix}u_cfg_sync.*} *.u_tag.* *.u_qstate.* *.u_blist.* *.u_bitmap.* *.u_dequeue.*
+}] {
   foreach pattern $patterns {
     select -type Inst -name $pattern -highlight $group
   }

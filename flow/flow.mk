@@ -29,6 +29,11 @@ export IO_PLACER_H         := M4
 export IO_PLACER_V         := M5
 export TAP_CELL_NAME       := TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE        := 25
+export SLICE_PREFIX        :=
+# power grid: width, spacing, pitch and offset of the M8 and M9 straps (um)
+export PDN_UPPER_STRAPS    := 1.6 1.0 21.6 4.0
+
+
 
 # spare cells
 export SPARE_FUNCTIONS := 8
@@ -42,6 +47,7 @@ export SCAN_CHAINS         := core_clk 15 fab_clk 1
 export SCAN_BAND           := 3
 export SCAN_ENABLE_FANOUT  := 24
 export SCAN_ENABLE_BUFFER  := BUFx4_ASAP7_75t_R
+export SCAN_ORDER          := location
 
 # global placement
 export PLACE_DENSITY                      := 0.70
@@ -59,17 +65,17 @@ export HOLD_SLACK_MARGIN  := 10
 export ECO_HOLD_SLACK_MARGIN := 11
 export TNS_END_PERCENT    := 100
 
-COMMON_SETTINGS      := DESIGN_NAME PLATFORM_DIR SIGNOFF_MODE ASAP7_USE_VT \
+COMMON_SETTINGS      := DESIGN_NAME PLATFORM_DIR SIGNOFF_MODE ASAP7_USE_VT SLICE_PREFIX \
                         DONT_USE_CELLS REPAIR_ONLY_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 2_floorplan_SETTINGS := PLACE_SITE DIE_AREA CORE_AREA CORE_UTILIZATION MACRO_PLACE_HALO \
                         MACRO_PLACE_CHANNEL HOLD_BUF_CELL IO_PLACER_H IO_PLACER_V TAP_CELL_NAME \
                         TAP_DISTANCE SCAN_EXCLUDE
-2_pdn_SETTINGS       := MACRO_PLACE_HALO
+2_pdn_SETTINGS       := MACRO_PLACE_HALO PDN_UPPER_STRAPS
 2_scan_swap_SETTINGS := TIELO_CELL_AND_PORT SCAN_EXCLUDE
 3_gplace_SETTINGS    := PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
                         CELL_PAD_IN_SITES_GLOBAL_PLACEMENT
 3_spares_SETTINGS    := SPARE_FUNCTIONS SPARE_PITCH TIELO_CELL_AND_PORT MACRO_PLACE_HALO
-3_scan_SETTINGS      := SCAN_SYNC_FIRST SCAN_CHAINS SCAN_BAND SCAN_ENABLE_FANOUT SCAN_ENABLE_BUFFER
+3_scan_SETTINGS      := SCAN_SYNC_FIRST SCAN_CHAINS SCAN_BAND SCAN_ENABLE_FANOUT SCAN_ENABLE_BUFFER SCAN_ORDER
 3_place_SETTINGS     := SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT
 
 # stages, each on the one before
@@ -120,6 +126,8 @@ export CTS_GATE_CELLS        := ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_
                                 ICGx5_ASAP7_75t_R ICGx8DC_ASAP7_75t_R
 export CTS_GATE_SLEW         := 50
 export CLOCK_INSERTION_LIMIT_PS := 380
+CLOCK_TAPS                   ?= location
+export CLOCK_TAPS
 
 # routing (um)
 export FASTROUTE_TCL      := $(PLATFORM_DIR)/fastroute.tcl
@@ -130,7 +138,7 @@ export FILL_CELLS      := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_
                           FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 export GDS_ALLOW_EMPTY := fake.*
 
-4_cts_SETTINGS     := MIN_CLK_ROUTING_LAYER CTS_WIRE_LAYER CTS_TRUNK_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER \
+4_cts_SETTINGS     := MIN_CLK_ROUTING_LAYER CTS_WIRE_LAYER CTS_TRUNK_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CLOCK_TAPS \
                       CTS_GATE_CELLS CTS_GATE_SLEW SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT
 5_1_grt_SETTINGS   := MIN_CLK_ROUTING_LAYER FASTROUTE_TCL SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT
 5_2_route_SETTINGS := ROUTE_PIN_KEEP_OUT
@@ -193,3 +201,14 @@ check-clock-cases: $(PNR_DIR)/4_cts.odb
 	    { echo "check-clock-cases: the check failed, but not on the late flop"; tail $(PNR_DIR)/cases/check_clock.log; exit 1; }
 	@grep "FAIL" $(PNR_DIR)/cases/check_clock.log
 	@echo "check-clock-cases: passed, the late flop was refused"
+
+# The four-engine derivative holds the slice under u_slice. Its outline is derived from its own netlist, its
+# grid, chains and clock taps are its own.
+ifeq ($(TOP),sfq_slice4)
+export SLICE_PREFIX        := u_slice.
+export DIE_AREA            := 0 0 225.18 150.12
+export CORE_AREA           := 3.024 2.16 222.156 147.96
+export PDN_UPPER_STRAPS    := 1.6 1.0 10.8 4.0
+export SCAN_ORDER          := clock_gate
+export CLOCK_TAPS          := engine
+endif

@@ -12,10 +12,11 @@ gui::set_display_controls "Tracks/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 
 # Registers keep their unit in their names, so they show where each unit is placed.
+set slice_prefix [expr {[info exists ::env(SLICE_PREFIX)] ? $::env(SLICE_PREFIX) : ""}]
 set group 0
-foreach patterns {
-  u_dispatch.* {u_ahb.* u_cfg_sync.*} *.u_tag.* *.u_qstate.* *.u_blist.* *.u_bitmap.* *.u_dequeue.*
-} {
+foreach patterns [subst -nocommands {
+  ${slice_prefix}u_dispatch.* {${slice_prefix}u_ahb.* ${slice_prefix}u_cfg_sync.*} *.u_tag.* *.u_qstate.* *.u_blist.* *.u_bitmap.* *.u_dequeue.*
+}] {
   foreach pattern $patterns {
     select -type Inst -name $pattern -highlight $group
   }

@@ -122,6 +122,25 @@ proc split_even {units parts axis} {
   return $groups
 }
 
+# Units in bands from north to south, turning at the ends of each band
+proc serpentine {units band} {
+  set ordered {}
+  foreach unit $units {
+    lassign $unit x y payload
+    set level [expr {int(-$y / $band)}]
+    set along [expr {$level % 2 ? -$x : $x}]
+    lappend ordered [list $level $along $payload]
+  }
+  return [lmap unit [lsort -integer -index 0 [lsort -real -index 1 $ordered]] {lindex $unit 2}]
+}
+
+proc clock_net {inst} {
+  return [[[$inst findITerm CLK] getNet] getName]
+}
+
+# With SCAN_ORDER = clock_gate, the flops of a chain that share a clock net (a clock gate's output, or the
+# ungated clock) follow each other, and these groups are visited in bands by their centres. A shift path
+# between neighbours then sees no skew between gates, which otherwise takes hold buffers.
 set band $::env(SCAN_BAND)
 set chains {}
 foreach {clock count} $::env(SCAN_CHAINS) {
@@ -145,21 +164,36 @@ foreach {clock count} $::env(SCAN_CHAINS) {
   }
   foreach column [split_even $units [expr {$count / $rows}] 0] {
     foreach group [lreverse [split_even $column $rows 1]] {
-      set ordered {}
-      foreach unit $group {
-        lassign $unit x y members
-        set level [expr {int(-$y / $band)}]
-        set along [expr {$level % 2 ? -$x : $x}]
-        lappend ordered [list $level $along $members]
+      if {$::env(SCAN_ORDER) eq "clock_gate"} {
+        set by_net {}
+        foreach unit $group {
+          dict lappend by_net [clock_net [lindex $unit 2 0]] $unit
+        }
+        set group {}
+        dict for {net units} $by_net {
+          set x [expr {[tcl::mathop::+ {*}[lmap unit $units {lindex $unit 0}]] / [llength $units]}]
+          set y [expr {[tcl::mathop::+ {*}[lmap unit $units {lindex $unit 1}]] / [llength $units]}]
+          lappend group [list $x $y [concat {*}[serpentine $units $band]]]
+        }
+      } elseif {$::env(SCAN_ORDER) ne "location"} {
+        error "SCAN_ORDER is $::env(SCAN_ORDER), not location or clock_gate"
       }
-      set chain {}
-      foreach unit [lsort -integer -index 0 [lsort -real -index 1 $ordered]] {
-        lappend chain {*}[lindex $unit 2]
-      }
-      lappend chains $chain
+      lappend chains [concat {*}[serpentine $group $band]]
     }
   }
 }
+
+set pairs 0
+set shared 0
+foreach chain $chains {
+  foreach from [lrange $chain 0 end-1] to [lrange $chain 1 end] {
+    incr pairs
+    if {[clock_net $from] eq [clock_net $to]} {
+      incr shared
+    }
+  }
+}
+puts "scan stitch: order by $::env(SCAN_ORDER), $shared of $pairs neighbour pairs share a clock net"
 
 # stitching
 set tie_net [$block findNet scan_tie_low]

@@ -63,13 +63,14 @@ proc unit_box {pattern} {
   set high [expr {[llength $xs] - 1 - $low}]
   return [list [lindex $xs $low] [lindex $ys $low] [lindex $xs $high] [lindex $ys $high]]
 }
+set slice_prefix [expr {[info exists ::env(SLICE_PREFIX)] ? $::env(SLICE_PREFIX) : ""}]
 set units {}
 set engine 0
-while {[$block findInst "g_engine\[$engine\].u_engine.u_qstate.u_bank0.u_ram"] ne "NULL"} {
-  dict set units engine$engine [unit_box "g_engine\\\[$engine\\\].u_engine.*"]
+while {[$block findInst "${slice_prefix}g_engine\[$engine\].u_engine.u_qstate.u_bank0.u_ram"] ne "NULL"} {
+  dict set units engine$engine [unit_box "${slice_prefix}g_engine\\\[$engine\\\].u_engine.*"]
   incr engine
 }
-dict set units dispatch [unit_box "u_dispatch.*"]
+dict set units dispatch [unit_box "${slice_prefix}u_dispatch.*"]
 
 # Grid points inside a macro or its halo, or outside the core, are left out.
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
