@@ -18,7 +18,7 @@ help:
 # The four-engine derivative: its own top, design file and build folder, on the same kit. Any target
 # with -slice4 appended runs for it, such as make place-slice4 or make signoff-slice4.
 SLICE4 := TOP=sfq_slice4 ENGINES= DESIGN=design_slice4.json BUILD=$(BUILD)/sfq_slice4 KIT=$(KIT) \
-          SDC_FILE=constraints/sfq_slice4.sdc
+          SDC_FILE=constraints/sfq_slice4.sdc CI_BENCH_CHECKS=lock,design,bench
 %-slice4:
 	$(MAKE) --no-print-directory $* $(SLICE4)
 
@@ -26,14 +26,20 @@ SLICE4 := TOP=sfq_slice4 ENGINES= DESIGN=design_slice4.json BUILD=$(BUILD)/sfq_s
 -include tools/*.mk
 -include flow/*.mk
 
-# Continuous integration, in about half an hour: the sign-off's source checks, mutants and coverage, the memory
-# release, the flow at full size through detailed routing, its early sign-off, the project's own checks,
-# the hand-off views and their check, and equivalence of the routed netlist with the RTL.
-.PHONY: ci ci-bench ci-release ci-flow ci-early ci-checks ci-equivalence check-flow check-flow-cases signoff
-ci: ci-bench ci-flow ci-release ci-early ci-checks ci-equivalence
+# Continuous integration, in about half an hour: for each slice, the sign-off's source checks, the memory
+# release, the flow at full size through GDS, its early sign-off, the project's own checks, the hand-off views
+# and their check, and equivalence of the routed netlist with the RTL; mutants and coverage for release 1.0.
+# The two slices run side by side, two jobs at a time at most, after the shared kit is built.
+.PHONY: ci ci-level ci-bench ci-release ci-flow ci-early ci-checks ci-equivalence check-flow check-flow-cases signoff
+ci:
+	$(MAKE) --no-print-directory kit
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-level ci-level-slice4
 
+ci-level: ci-bench ci-flow ci-release ci-early ci-checks ci-equivalence
+
+CI_BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 ci-bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage
+	signoff run signoff/$(TOP).toml --only $(CI_BENCH_CHECKS)
 
 ci-release: check-release check-release-cases
 

@@ -188,6 +188,14 @@ CLOCK_CHECK  = $(LAYOUT_CHECK) flow/check_clock.tcl
 check-clock: $(PNR_DIR)/$(CLOCK_STAGE).odb
 	CHECK_DEF=$(PNR_DIR)/$(CLOCK_STAGE).def CHECK_REPORT=$(PNR_DIR)/$(CLOCK_STAGE)_clock.tsv $(CLOCK_CHECK)
 
+# Core setup paths under TAP_SLACK_PS at SS whose ends hang from different clock taps
+TAP_SLACK_PS ?= 50
+.PHONY: report-taps
+report-taps: $(PNR_DIR)/6_final.odb
+	CHECK_DEF=$(PNR_DIR)/6_final.def CHECK_REPORT=$(PNR_DIR)/6_final_taps.tsv TAP_SLACK_PS=$(TAP_SLACK_PS) \
+	  $(LAYOUT_CHECK) flow/report_taps.tcl
+	@sort -n $(PNR_DIR)/6_final_taps.tsv | head -20
+
 # The check must refuse a copy of the clock tree stage with ten more buffers ahead of one flop.
 check-clock-cases: $(PNR_DIR)/4_cts.odb
 	mkdir -p $(PNR_DIR)/cases
