@@ -49,7 +49,7 @@ ci-early: $(BUILD)/pnr/3_place.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/pnr/3_place.def --out $(BUILD)/signoff/early
 
 ci-checks: check-floorplan check-floorplan-cases check-vt check-vt-cases check-outline check-outline-cases \
-           check-clock check-clock-cases check-scan-shift check-scan-shift-cases check-flow-cases xcheck \
+           check-clock check-clock-cases check-scan-shift check-scan-shift-cases check-flow-cases xcheck bench-cases \
            views check-views-cases
 
 ci-equivalence: $(BUILD)/pnr/6_final.odb
