@@ -5,9 +5,13 @@ SIM_THREADS    ?= 4
 SIM_PERIOD     ?= 0.909
 SIM_SEED       ?= 1
 
-BENCH_TOP      := tb_sfq_slice
-BENCH_FILES    := tb/sfq_ref_model.sv tb/sfq_port_checks.sv tb/tb_sfq_slice.sv
-DESIGN_FILES   := $(shell tclsh flow/design_files.tcl files 2>/dev/null)
+# The bench comes from the design file's bench section
+bench_field     = $(shell DESIGN=$(DESIGN) tclsh tb/bench_fields.tcl $(1) 2>/dev/null)
+BENCH_TOP      := $(call bench_field,top)
+BENCH_FILES    := $(call bench_field,files)
+BENCH_INC      := $(call bench_field,inc)
+BENCH_SOURCES  := $(BENCH_FILES) $(wildcard $(addsuffix /*.sv,$(BENCH_INC))) $(wildcard $(DESIGN))
+DESIGN_FILES   := $(shell DESIGN=$(DESIGN) tclsh flow/design_files.tcl files 2>/dev/null)
 DESIGN_FILES   += $(filter-out $(DESIGN_FILES),models/fakeram7_128x64.sv models/fakeregfile_128x64.sv)
 
 # Sign-off brings its own cell models, so the kit's sequential cells (the ICG)
@@ -15,32 +19,21 @@ DESIGN_FILES   += $(filter-out $(DESIGN_FILES),models/fakeram7_128x64.sv models/
 CELL_LIBRARY   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # One entry a run; commas stand for the spaces between plusargs
-BENCH_RUNS     := test=workload \
-                  test=even_bank \
-                  test=ahb \
-                  test=errors \
-                  test=review \
-                  test=cases \
-                  test=models \
-                  test=resets,seed=1,verilator+rand+reset+2,verilator+seed+11 \
-                  test=resets,seed=2,verilator+rand+reset+2,verilator+seed+12 \
-                  test=crossing,seed=1 \
-                  test=crossing,seed=2,verilator+rand+reset+2,verilator+seed+12 \
-                  test=random,seed=5
+BENCH_RUNS     := $(call bench_field,runs)
 
 run_plusargs    = $(addprefix +,$(subst $(comma), ,$(1))) +period_ns=$(SIM_PERIOD)
 comma          := ,
 
 VERILATOR_BIN  := $(SIM_DIR)/verilator/V$(BENCH_TOP)
 
-.PHONY: bench bench-build bench-run bench-four-state xcheck
+.PHONY: bench bench-build bench-run bench-cases bench-four-state xcheck
 
 bench: bench-run
 
-$(VERILATOR_BIN): $(BENCH_FILES) $(DESIGN_FILES)
+$(VERILATOR_BIN): $(BENCH_SOURCES) $(DESIGN_FILES)
 	@mkdir -p $(SIM_DIR)/verilator
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(SIM_THREADS) \
-	  --top $(BENCH_TOP) -Mdir $(SIM_DIR)/verilator -v $(CELL_LIBRARY) \
+	  --top $(BENCH_TOP) -Mdir $(SIM_DIR)/verilator -v $(CELL_LIBRARY) $(addprefix +incdir+,$(BENCH_INC)) \
 	  $(DESIGN_FILES) $(BENCH_FILES) > $(SIM_DIR)/verilator.log 2>&1 || (tail -40 $(SIM_DIR)/verilator.log; exit 1)
 
 bench-build: $(VERILATOR_BIN)
@@ -61,14 +54,25 @@ bench-run: $(VERILATOR_BIN)
 	  printf '%-70s %-5s %6.2f s\n' "$$args" $$verdict $$(echo "$$end - $$start" | bc); \
 	done; exit $$status
 
+# The workload with one enqueue slot in 63 left empty, so that the gaps fall in every phase: the link check
+# must fail it.
+bench-cases: $(VERILATOR_BIN)
+	@mkdir -p $(SIM_DIR)/cases
+	@$(VERILATOR_BIN) +test=workload $$(cat tests/cases/link_throttle.args) +period_ns=$(SIM_PERIOD) \
+	  > $(SIM_DIR)/cases/link_throttle.log 2>&1; \
+	  code=$$?; grep 'CHECK FAILED.*enqueue link' $(SIM_DIR)/cases/link_throttle.log; \
+	  if [ $$code -ne 0 ] && grep -q 'CHECK FAILED.*enqueue link' $(SIM_DIR)/cases/link_throttle.log; \
+	  then echo "bench-cases: pass (the throttled link was caught)"; \
+	  else echo "bench-cases: FAIL, the throttled link was not caught"; exit 1; fi
+
 # One run: make bench-one RUN=test=ahb
 bench-one: $(VERILATOR_BIN)
 	$(VERILATOR_BIN) $(call run_plusargs,$(RUN))
 
 # The same runs in the simulator's four-state engine
-$(SIM_DIR)/bench.f: $(BENCH_FILES) $(DESIGN_FILES)
+$(SIM_DIR)/bench.f: $(BENCH_SOURCES) $(DESIGN_FILES)
 	@mkdir -p $(SIM_DIR)
-	@printf '%s\n' -v $(CELL_LIBRARY) $(DESIGN_FILES) $(BENCH_FILES) > $@
+	@printf '%s\n' -v $(CELL_LIBRARY) $(addprefix +incdir+,$(BENCH_INC)) $(DESIGN_FILES) $(BENCH_FILES) > $@
 
 bench-four-state: $(SIM_DIR)/bench.f
 	@mkdir -p $(SIM_DIR)/poppy
