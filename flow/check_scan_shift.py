@@ -107,7 +107,10 @@ scan_flops = sum(master.startswith("SDF") for master in masters.values())
 on_chains = sum(length for length in lengths if length > 0)
 print(f"netlist: {on_chains} of {scan_flops} scan flops on {CHAINS - faults} whole chains")
 
+top = re.findall(r"^module\s+(\w+)", text, re.M)[-1]
+
 with open(include_file, "w") as out:
+    out.write(f"`define SCAN_TOP {top}\n")
     out.write(f"localparam int CHAINS = {CHAINS};\n")
     out.write(f"localparam int CHAIN_LENGTH [CHAINS] = '{{{', '.join(map(str, lengths))}}};\n")
     out.write(f"localparam bit CHAIN_INVERTS [CHAINS] = '{{{', '.join(map(str, inverted))}}};\n")

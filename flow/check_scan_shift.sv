@@ -17,7 +17,7 @@ module check_scan_shift;
   always #5 core_clk = ~core_clk;
   always #5 fab_clk = ~fab_clk;
 
-  sfq_slice dut (
+  `SCAN_TOP dut (
     .core_clk    (core_clk),
     .core_rst_n  (1'b1),
     .enq_valid   (1'b0),
