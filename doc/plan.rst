@@ -7,7 +7,8 @@ behind one dispatcher, and each engine schedules the 256 subscriber-group
 queues of one 100GbE access port over a circular calendar of 1,024 buckets.
 The traffic manager carries eight slices. The block is closed flat, as one
 level, on ASAP7 at 1.1 GHz. It was planned at four engines and 16 SRAM
-macros; the size rule below sets three engines and 12 macros.
+macros; the size rule below sets three engines and 12 macros. A four-engine
+derivative, ``sfq_slice4``, is described in its own section.
 
 What the neighbours see (ports, link contract, register map, outcomes and
 resets) is specified in the interface document (Williwaw-SFQ slice interface).
@@ -622,6 +623,100 @@ stitched by location after the first global placement, with the flip-flops
 swapped for scan flip-flops after the floorplan. The kit's scan flip-flop has
 only an inverted output, so chains invert, and the scan shift simulation
 allows for it. No chain ends on a synchronizer's first stage.
+
+Four-engine derivative
+----------------------
+
+``sfq_slice4`` is the slice at four engines and 16 macros, for gateways that
+serve four access ports with one slice. Its top instantiates the frozen
+``sfq_slice`` with ``ENGINES`` = 4 as ``u_slice`` and has the same ports,
+clocks and modes, so every instance name carries the prefix ``u_slice.``. Its
+constraints are those of the slice with that prefix, and the flow, checks and
+sign-off are the slice's with the settings below. It is built in
+``build/sfq_slice4`` by the make targets with ``-slice4`` appended, such as
+``make place-slice4``.
+
+==================  ====================================  ====================================
+Setting             ``sfq_slice``                         ``sfq_slice4``
+==================  ====================================  ====================================
+Die, core           ``0 0 196.02 130.68``,                ``0 0 225.18 150.12``,
+                    ``3.078 2.16 192.942 128.52``         ``3.024 2.16 222.156 147.96``
+M8 and M9 straps    1.6 um wide, 21.6 um pitch            1.6 um wide, 10.8 um pitch
+Scan order          By place                              By clock net, then by place
+Clock taps          By place                              By engine, other pins by place
+==================  ====================================  ====================================
+
+Outline
+^^^^^^^
+
+The outline is derived as the slice's was, from the four-engine netlist
+(90,537 standard cells after synthesis). The floorplan stage prints
+13,464.1 um2 of cells, 1,561.3 um2 more with the scan flip-flops and
+5,136.4 um2 of macros, so the core needs 20,161.8 / 0.63 = 32,002.9 um2. At
+1.5:1 that is sqrt(1.5 x 32,002.9) = 219.10 um by 146.07 um. The core is
+4,058 sites by 540 rows, 219.132 by 145.800 um. That is one site more than
+the nearest count, so that the side margins come out in whole sites. With top
+and bottom margins of 8 rows (2.16 um) the die is 150.12 um high and
+1.5 x 150.12 = 225.18 um wide, and each side takes
+(225.18 - 219.132) / 2 = 3.024 um (56 sites). The die is 33,803.0 um2, and
+the sign-off configuration of the derivative holds it to at most 33,804 um2.
+The floorplan stage reads 63.11% utilization.
+
+Floorplan
+^^^^^^^^^
+
+Each engine holds one quarter. Engines 0 and 1 stand in the north half and
+2 and 3 in the south half, with 0 and 2 in the west. Each engine's four
+macros stand in one row along its outer edge, in the slice's order: the two
+queue-state banks face each other across the channel where the tag unit and
+the queue-state logic reach them, then the heads and tails face each other
+across the bucket lists and the dequeue unit. A row is 76.16 um long and fits
+half the core's width (109.57 um). The dispatcher lies as a band across the
+middle, the enqueue pins at the west edge, the credit and decision pins at the
+east edge and the AHB pins at the south edge's centre, between engines 2
+and 3.
+
+Power grid
+^^^^^^^^^^
+
+The derivation starts from the slice's sign-off. There, 90.1 mW at TT, 72.9 mW
+of it in 12 macros, gave 2.69% on VSS, and about 12 mV of the 18.8 mV came
+from one heads-and-tails file (10.8 mA) whose current ran 9 um sideways to the
+last pair of M9 straps. At four engines the same workload scales to about
+97 mW in 16 macros and 23 mW in the cells, 120 mW or 172 mA on each rail.
+With the slice's 21.6 um pitch the last M9 pair would stand 16 um from the
+east edge, where the tails files of engines 1 and 3 lie, and their drop would
+exceed the slice's.
+
+M8 and M9 carry no signals, so a denser grid there costs no routing. We halve
+their pitch to 10.8 um and keep the width of 1.6 um, since M9 is thin
+(0.4 ohm a square). Twenty straps of each rail then run from x 9.624 to
+214.824 um (VDD), and every macro has a pair within 5.4 um of any of its
+points. The worst file's sideways path shrinks to about 4.5 um and three M8
+pairs cross each 33.6 um file instead of one or two, so its resistance falls
+from about 1.1 ohm to about 0.3 ohm, and its share of the drop from about
+12 mV to about 3 mV. The rest of the drop, the via stacks and the cells' own
+current, stays near the slice's, so we expect well under the 3% limit on each
+rail. The lower layers keep the slice's straps.
+
+Clock trees and scan
+^^^^^^^^^^^^^^^^^^^^
+
+The core clock keeps the slice's trunk and its four quarter taps, but each
+engine has its own tap. Every clock pin of an engine, and the buffer of each
+of its macros' clock pins, joins the tap of the engine's quarter wherever it
+was placed, so that no path inside an engine runs between two taps. The
+dispatcher, the AHB slave and the crossing join the tap of the quarter they
+lie in.
+
+The chains are cut by place as in the slice, but inside a chain the
+flip-flops that share a clock net (a clock gate's output, or the ungated
+clock) follow each other, and these groups are visited in bands by their
+centres. A shift path between neighbours then sees no skew between two gates.
+Of the 21,401 neighbour pairs of the first placement, 20,038 share a clock
+net, against 12,163 when ordered by place alone. The chains stay balanced,
+1,418 or 1,419 flip-flops on each of the 15 ``core_clk`` chains and 133 on the
+``fab_clk`` chain.
 
 Verification
 ------------
