@@ -50,11 +50,19 @@ ci-early: $(BUILD)/pnr/3_place.odb
 
 ci-checks: check-floorplan check-floorplan-cases check-vt check-vt-cases check-outline check-outline-cases \
            check-clock check-clock-cases check-scan-shift check-scan-shift-cases check-flow-cases xcheck bench-cases \
-           views check-views-cases
+           slice-views check-views-cases
 
 ci-equivalence: $(BUILD)/pnr/6_final.odb
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(BUILD)/pnr/6_final.v EQUIVALENCE_NAME=equivalence_final
 	$(MAKE) --no-print-directory equivalence-fault
+
+# make views writes the hand-off sets of both slices, each in its own build folder.
+.PHONY: views
+ifeq ($(TOP),sfq_slice)
+views: slice-views slice-views-slice4
+else
+views: slice-views
+endif
 
 # Routing and timing of the last stage, held to signoff/pending
 check-flow: $(BUILD)/pnr/6_final.odb
