@@ -115,9 +115,10 @@ done; \
 [ "$$(od -An -tx1 -N4 $(1)/$(TOP).gds | tr -d ' \n')" = 00060002 ] || { echo "FAIL: $(TOP).gds is no GDS"; fail=1; }; \
 [ $$fail -eq 0 ]
 
-.PHONY: views check-views check-views-cases
+.PHONY: slice-views check-views check-views-cases
 
-views: $(VIEW_FILES)
+# the views of the slice that TOP names
+slice-views: $(VIEW_FILES)
 	@$(call views_check,$(VIEWS_DIR)) && echo "PASS: views"
 	@cd $(VIEWS_DIR) && sha256sum $(VIEW_NAMES) > $(TOP).sha256
 
