@@ -7,7 +7,7 @@ import sys
 
 source, target, damage = sys.argv[1:4]
 port = sys.argv[4] if len(sys.argv) > 4 else "enq_valid"
-top = "sfq_slice"
+top = os.environ.get("TOP", "sfq_slice")
 os.makedirs(target, exist_ok=True)
 for name in os.listdir(source):
     path = os.path.join(source, name)
