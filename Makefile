@@ -4,6 +4,8 @@ TOP      := sfq_slice
 BUILD    := build
 KIT      := $(BUILD)/kit
 THREADS  ?= 8
+# The sign-off command's jobs: at four engines eight jobs need more memory than this machine's 47 GB.
+SIGNOFF_JOBS ?= $(THREADS)
 ENGINES  ?= 3
 DESIGN   ?= design.json
 
@@ -18,7 +20,7 @@ help:
 # The four-engine derivative: its own top, design file and build folder, on the same kit. Any target
 # with -slice4 appended runs for it, such as make place-slice4 or make signoff-slice4.
 SLICE4 := TOP=sfq_slice4 ENGINES= DESIGN=design_slice4.json BUILD=$(BUILD)/sfq_slice4 KIT=$(KIT) \
-          SDC_FILE=constraints/sfq_slice4.sdc CI_BENCH_CHECKS=lock,design,bench
+          SDC_FILE=constraints/sfq_slice4.sdc CI_BENCH_CHECKS=lock,design,bench SIGNOFF_JOBS=4
 %-slice4:
 	$(MAKE) --no-print-directory $* $(SLICE4)
 
@@ -49,7 +51,7 @@ ci-early: $(BUILD)/pnr/3_place.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/pnr/3_place.def --out $(BUILD)/signoff/early
 
 ci-checks: check-floorplan check-floorplan-cases check-vt check-vt-cases check-outline check-outline-cases \
-           check-clock check-clock-cases check-scan-shift check-scan-shift-cases check-flow-cases xcheck bench-cases \
+           check-clock check-clock-cases check-scan-shift check-scan-shift-cases check-flow-cases xcheck bench-cases report-taps \
            slice-views check-views-cases
 
 ci-equivalence: $(BUILD)/pnr/6_final.odb
@@ -87,7 +89,7 @@ check-flow-cases:
 # with runs/signoff.csv, which signoff-record renews in a run of its own, without the bars.
 .PHONY: signoff-record
 signoff: ci-flow ci-release ci-checks ci-equivalence
-	signoff run signoff/$(TOP).toml -j $(THREADS) --release
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --release
 
 signoff-record: ci-flow ci-release ci-checks ci-equivalence
-	signoff run signoff/$(TOP).toml -j $(THREADS) --record
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --record
