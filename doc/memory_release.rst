@@ -83,3 +83,53 @@ those first measured at commit 80de413.
 A macro read takes 218 ps in the typical-only view, 240 ps with the 10%
 derate, and its bank select and parity check fit the rest of that cycle, so
 the release adds no cycle to either path.
+
+Four-engine derivative
+----------------------
+
+The derivative ``sfq_slice4`` holds the slice under ``u_slice`` at four
+engines, so four 256x64 instances are withdrawn and eight banks replace them.
+The heads and tails keep their two-port files, eight of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Withdrawn instance
+     - Replacement banks
+   * - ``u_slice.g_engine[0].u_engine.u_qstate``
+     - ``u_slice.g_engine[0].u_engine.u_qstate.u_bank0.u_ram``,
+       ``u_slice.g_engine[0].u_engine.u_qstate.u_bank1.u_ram``
+   * - ``u_slice.g_engine[1].u_engine.u_qstate``
+     - ``u_slice.g_engine[1].u_engine.u_qstate.u_bank0.u_ram``,
+       ``u_slice.g_engine[1].u_engine.u_qstate.u_bank1.u_ram``
+   * - ``u_slice.g_engine[2].u_engine.u_qstate``
+     - ``u_slice.g_engine[2].u_engine.u_qstate.u_bank0.u_ram``,
+       ``u_slice.g_engine[2].u_engine.u_qstate.u_bank1.u_ram``
+   * - ``u_slice.g_engine[3].u_engine.u_qstate``
+     - ``u_slice.g_engine[3].u_engine.u_qstate.u_bank0.u_ram``,
+       ``u_slice.g_engine[3].u_engine.u_qstate.u_bank1.u_ram``
+
+Each bank is a ``fakeram7_128x64`` holding the even (bank 0) or odd (bank 1)
+queues of its engine at word ``q[7:1]``. Each engine keeps 2 x 128 x 64 =
+16,384 bits, the withdrawn macro's capacity, and the slice 65,536 bits.
+
+At four engines the testbench loads all engines at once, so the enqueue link
+carries an event every cycle, and it measures both latencies on every engine.
+The figures are the worst over the four engines, and each engine measured the
+same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured, all queues
+     - Measured, even queues only (one bank)
+   * - Credit to decision
+     - 6 cycles
+     - 5
+     - 5
+   * - Enqueue to searchable
+     - 8 cycles
+     - 6
+     - 6
