@@ -20,7 +20,8 @@ help:
 # The four-engine derivative: its own top, design file and build folder, on the same kit. Any target
 # with -slice4 appended runs for it, such as make place-slice4 or make signoff-slice4.
 SLICE4 := TOP=sfq_slice4 ENGINES= DESIGN=design_slice4.json BUILD=$(BUILD)/sfq_slice4 KIT=$(KIT) \
-          SDC_FILE=constraints/sfq_slice4.sdc CI_BENCH_CHECKS=lock,design,bench SIGNOFF_JOBS=4
+          SDC_FILE=constraints/sfq_slice4.sdc CI_BENCH_CHECKS=lock,design,bench SIGNOFF_JOBS=4 \
+          PICTURE_SUFFIX=_slice4
 %-slice4:
 	$(MAKE) --no-print-directory $* $(SLICE4)
 
