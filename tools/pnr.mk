@@ -51,4 +51,4 @@ picture: $(PNR_DIR)/$(PICTURE_STAGE).odb
 	PICTURE_DEF=$(PNR_DIR)/$(PICTURE_STAGE).def PICTURE_FILE=$(PNR_DIR)/$(PICTURE_STAGE).png PICTURE_WIDTH=2400 \
 	    QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(PNR_DIR)/gui) \
 	    openroad -gui -no_splash flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1
-	convert $(PNR_DIR)/$(PICTURE_STAGE).png -resize 800x -colors 64 doc/layout.png
+	convert $(PNR_DIR)/$(PICTURE_STAGE).png -resize 800x -colors 64 doc/layout$(PICTURE_SUFFIX).png
