@@ -44,7 +44,9 @@ CI_BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 ci-bench:
 	signoff run signoff/$(TOP).toml --only $(CI_BENCH_CHECKS)
 
-ci-release: check-release check-release-cases
+# The release check reads every netlist that the flow wrote, so it waits for the flow.
+ci-release: ci-flow
+	$(MAKE) --no-print-directory check-release check-release-cases
 
 ci-flow: $(BUILD)/pnr/6_final.odb $(BUILD)/pnr/6_final.gds check-flow
 

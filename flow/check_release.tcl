@@ -55,13 +55,14 @@ if {![file isdirectory $kit]} {
 
 # Netlists: no instance of a module whose name has the shape, by default in every netlist built
 if {![llength $netlists]} {
-    foreach folder {build/synth build/pnr} {
+    set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
+    foreach folder [list $build/synth $build/pnr] {
         if {[file isdirectory $folder]} {
             lappend netlists {*}[files_below $folder *.v]
         }
     }
     if {![llength $netlists]} {
-        lappend faults "no netlist found under build/synth or build/pnr"
+        lappend faults "no netlist found under $build/synth or $build/pnr"
     }
 }
 set instance "(^|\[;\\s\])(\\\\?\[A-Za-z0-9_\$\]*$withdrawn_shape\[A-Za-z0-9_\$\]*)\\s+(#\\s*\\(\[^;\]*?\\)\\s*)?(\\\\\\S+|\[A-Za-z_\]\[A-Za-z0-9_\$\]*)\\s*\\("
