@@ -7,13 +7,15 @@ placed and routed flat on ASAP7, 196.02 um wide and 130.68 um high, with
 76,007 instances in its netlist, 12 of them SRAM macros. The core runs at
 909 ps and the AHB slave at 2.5 ns on a clock of its own. Signals are routed on
 M2 to M7 and the supply grid reaches M9, where the block's supply pins are.
+The notes also cover the four-engine derivative ``sfq_slice4``, whose figures
+are given in the section Four-engine derivative.
 
 These notes are for the chip team that places the slice. The behaviour at the
 ports is in the interface document (Williwaw-SFQ slice interface), and the
 derivation of the budgets in the specification (Williwaw-SFQ specification,
 section Timing budgets).
 
-Every figure below was read from the views of the layout of commit
+Every figure of ``sfq_slice`` was read from the views of the layout of commit
 ``aaff129``, built by ``make views``. Release 1.0 (commit ``aa34533``)
 rebuilds the same views from a clean clone, with the same contents (run record
 Release 1.0).
@@ -442,6 +444,409 @@ repaired hold to 11 ps at FF on the flow's own extraction. It added 21 hold
 buffers on scan inputs of registers and resized eight input buffers (seven on
 ``ahb_hwdata`` and the one on ``scan_in[15]``). The views were written after
 that stage.
+
+Four-engine derivative
+----------------------
+
+``sfq_slice4`` is a top that holds the same slice, built with four engines,
+as its instance ``u_slice``. It has the ports, clocks and modes of
+``sfq_slice``, and its constraints differ only in the ``u_slice.`` prefix of
+the crossing's cells. The budgets, periods, uncertainties, reset rules and scan
+protocol given above therefore apply to it unchanged. It is placed and routed
+as a block of its own, and this section gives its figures next to those of the
+slice.
+
+Every figure in this section was read from the views of the derivative's final
+layout, that of commit ``17fff69``, built by ``make views``. These views are
+in ``build/sfq_slice4/views``, written from
+``build/sfq_slice4/pnr/6_final.odb``. The clock check, the spare cells, the
+chain order and the ECO figures are from the flow's reports on the same
+layout. The figures of ``sfq_slice`` that appear here for the first time (pin
+spans, strap centres and chain lengths) were read from its release 1.0 views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``sfq_slice``
+     - ``sfq_slice4``
+   * - Outline
+     - 196.02 um by 130.68 um
+     - 225.18 um by 150.12 um
+   * - Instances in the netlist
+     - 76,007
+     - 99,550
+   * - SRAM macros among them
+     - 12
+     - 16
+   * - Nets in the SPEF
+     - 76,301
+     - 100,044
+   * - Signal routing, supply pins
+     - M2 to M7, M9
+     - M2 to M7, M9
+
+Views
+~~~~~
+
+``make views`` writes the views of the derivative into
+``build/sfq_slice4/views`` together with those of the slice, and
+``make slice-views-slice4`` writes them alone. They are made in the same six
+sessions and in the same way as the slice's views, and the same check passes on
+them. The files are ``sfq_slice4.gds``, ``sfq_slice4.lef``, ``sfq_slice4.v``,
+``sfq_slice4.spef``, ``sfq_slice4_SS.lib``, ``sfq_slice4_TT.lib``,
+``sfq_slice4_FF.lib``, ``sfq_slice4_func.sdc`` and ``sfq_slice4_shift.sdc``, at
+the same corners, and their SHA-256 sums are in ``sfq_slice4.sha256``.
+``make check-views-cases-slice4`` refuses the same four damaged copies.
+
+For the derivative the six sessions took 81 s in all, and none needed more than
+1.4 GB. Their logs do not record the thread count, so this time cannot be
+compared exactly with the 52 s of the slice at four threads.
+
+Ports
+~~~~~
+
+Every port keeps its edge, its layer and its 24 nm by 84 nm shape. Only the
+pins' positions along the edges differ. The table gives the centres of the
+outermost pins of each interface, as y on the west and east edges and as x on
+the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge, layer
+     - ``sfq_slice`` (um)
+     - ``sfq_slice4`` (um)
+   * - Enqueue link
+     - West, M4
+     - 64.332 to 66.924
+     - 63.084 to 86.988
+   * - Credit link
+     - East, M4
+     - 63.564 to 64.524
+     - 76.812 to 77.868
+   * - Decision link
+     - East, M4
+     - 60.972 to 64.620
+     - 77.388 to 82.572
+   * - AHB-Lite slave
+     - South, M5
+     - 78.060 to 117.996
+     - 92.652 to 132.588
+   * - Scan (``scan_in``, ``scan_out``, ``scan_en``)
+     - North, M5
+     - 82.188 to 113.964
+     - 96.684 to 128.556
+   * - Core clock and reset
+     - North, M5
+     - 97.068 to 98.988
+     - 111.660 to 112.428
+   * - Fabric clock and reset
+     - South, M5
+     - 97.068 to 97.164
+     - 112.140 to 113.580
+
+On the east edge of the derivative the two links overlap, because ``dec_valid``
+(77.388 um) sits between ``crd_valid`` and ``crd_engine[0]``. As in the slice,
+``ahb_htrans[0]`` and ``ahb_hwdata[31:16]`` drive nothing and have no arcs.
+
+Timing models
+~~~~~~~~~~~~~
+
+The models of the derivative were read by the same method as those of the
+slice, at 20 ps on clock and data and at the 4 fF load, with the worst figure
+over the bits of each group. In the TT model, for example, ``enq_ready`` leaves
+442.0 ps after the clock pin (no clock transition, 4 fF), against 424.9 ps in
+the slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Figure (ps)
+     - SS
+     - TT
+     - FF
+   * - ``enq_valid``, ``enq_data``
+     - ``core_clk``
+     - Setup, hold
+     - 132.8, 176.7
+     - 72.6, 141.9
+     - 42.5, 121.3
+   * - ``enq_ready``
+     - ``core_clk``
+     - Clock to output, latest and earliest
+     - 625.3, 431.8
+     - 447.2, 315.5
+     - 348.5, 247.8
+   * - ``crd_valid``, ``crd_engine``
+     - ``core_clk``
+     - Setup, hold
+     - 7.7, 164.0
+     - -17.7, 134.1
+     - -26.0, 118.8
+   * - ``crd_ready``
+     - ``core_clk``
+     - Clock to output, latest and earliest
+     - 525.1, 423.2
+     - 387.1, 311.0
+     - 310.3, 246.3
+   * - ``dec_ready``
+     - ``core_clk``
+     - Setup, hold
+     - 4.2, 190.8
+     - -9.2, 147.8
+     - -13.2, 125.6
+   * - ``dec_valid``, ``dec_engine``, ``dec_queue``
+     - ``core_clk``
+     - Clock to output, latest and earliest
+     - 521.1, 415.6
+     - 384.1, 305.5
+     - 308.1, 241.9
+   * - AHB inputs
+     - ``fab_clk``
+     - Setup, hold
+     - 458.6, 33.3
+     - 295.0, 34.8
+     - 206.7, 32.8
+   * - AHB outputs
+     - ``fab_clk``
+     - Clock to output, latest and earliest
+     - 486.9, 232.5
+     - 332.5, 166.5
+     - 246.9, 128.3
+   * - ``scan_in[14:0]``
+     - ``core_clk``
+     - Setup, hold
+     - 70.8, 190.0
+     - 24.8, 147.0
+     - -2.1, 124.7
+   * - ``scan_out[14:0]``
+     - ``core_clk``
+     - Clock to output, latest and earliest
+     - 678.0, 465.5
+     - 471.2, 339.9
+     - 353.4, 264.8
+   * - ``scan_in[15]``
+     - ``fab_clk``
+     - Setup, hold
+     - 44.3, 23.1
+     - 20.3, 25.7
+     - 5.2, 28.6
+   * - ``scan_out[15]``
+     - ``fab_clk``
+     - Clock to output, latest and earliest
+     - 371.8, 346.8
+     - 259.3, 245.2
+     - 195.4, 186.8
+
+The pins load the top with at most 7.5 fF on signals (``dec_ready``) and 2.5 to
+3.1 fF on the clocks. ``scan_en`` loads it with up to 41.0 fF, of which 38.7 fF
+is the block's own wire to the four buffers at the root of its tree.
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+The insertion and the minimum period are read from the models as for the slice,
+without derate for the insertion and with the block's derates and uncertainty
+for the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion, ``sfq_slice`` (ps)
+     - Insertion, ``sfq_slice4`` (ps)
+     - Minimum period, ``sfq_slice`` (ps)
+     - Minimum period, ``sfq_slice4`` (ps)
+   * - ``core_clk``
+     - SS
+     - 227.5 to 280.2
+     - 234.8 to 301.0
+     - 891.4
+     - 885.4
+   * - ``core_clk``
+     - TT
+     - 171.1 to 210.9
+     - 176.1 to 225.2
+     - 681.6
+     - 685.6
+   * - ``core_clk``
+     - FF
+     - 138.9 to 173.4
+     - 143.0 to 183.5
+     - 590.5
+     - 596.7
+   * - ``fab_clk``
+     - SS
+     - 74.0 to 79.8
+     - 99.6 to 106.4
+     - 750.7
+     - 835.3
+   * - ``fab_clk``
+     - TT
+     - 57.2 to 62.4
+     - 76.9 to 82.6
+     - 522.4
+     - 579.3
+   * - ``fab_clk``
+     - FF
+     - 47.6 to 52.4
+     - 63.5 to 68.9
+     - 395.3
+     - 436.1
+
+At SS the core of the derivative has 23.6 ps to spare at 909 ps.
+``make check-clock``, which times the final layout on the flow's own extraction
+with the block's derates, finds the 21,310 flop and macro clock pins of
+``core_clk`` at 269.7 to 321.5 ps at SS (mean 295.4 ps, skew 51.8 ps) and the
+135 of ``fab_clk`` at 115.2 to 116.9 ps. The top's tree should reach the
+neighbours of each link at about the core clock insertion of the derivative.
+
+The resets keep their arcs to the same outputs. At SS ``core_rst_n`` reaches
+``enq_ready``, ``crd_ready`` and ``dec_valid`` in 142.9 to 215.5 ps, and
+``fab_rst_n`` reaches ``ahb_hreadyout`` in 202.7 ps.
+
+Supply
+~~~~~~
+
+The M9 straps of the derivative are twice as dense as in the slice, and M8
+again has straps of the same width and pitch as M9. The grid below M8 is the
+same in both blocks, as are the 1.0 um gap between each ``VSS`` strap and the
+``VDD`` strap east of it and the obstructions on M8 and M9, which cover only
+the straps. The top must connect every strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M9 supply pins
+     - ``sfq_slice``
+     - ``sfq_slice4``
+   * - Straps of each rail
+     - 9
+     - 20
+   * - Width, pitch
+     - 1.6 um, 21.6 um
+     - 1.6 um, 10.8 um
+   * - ``VDD`` strap centres, x
+     - 9.678 um to 182.478 um
+     - 9.624 um to 214.824 um
+   * - Extent, y
+     - 2.151 um to 128.529 um
+     - 2.151 um to 147.969 um
+
+Scan
+~~~~
+
+Both blocks have 16 chains with the same ports and clocks. In the derivative
+the chains keep flops that share a clock net (the output of a clock gate, or
+the ungated clock) next to each other, so that few shift paths cross from one
+clock gate to another, where the skew would take hold buffers. There, 20,038
+of the 21,401 neighbour pairs share a clock net. ``scan_en`` drives four
+``BUFx4_ASAP7_75t_R`` buffers at the root of its tree in both blocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - ``sfq_slice``
+     - ``sfq_slice4``
+   * - 0 to 14
+     - ``core_clk``
+     - 1,067 flops, 1,068 on chains 2 and 8 (16,007 in all)
+     - 1,419 flops, 1,418 on chain 12 (21,284 in all)
+   * - 15
+     - ``fab_clk``
+     - 133 flops
+     - 133 flops
+
+Memories
+~~~~~~~~
+
+Each of the four engines has the same four macros as in the slice, 16 in all.
+The instances are listed below for each engine e from 0 to 3. They have the
+same typical-only views and the same 10% derate as in the slice, and the GDS
+again holds them without layouts, so the real memories must be merged before
+DRC and LVS of the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Instances
+     - Count
+   * - ``fakeram7_128x64``
+     - ``u_slice.g_engine[e].u_engine.u_qstate.u_bank0.u_ram``,
+       ``u_slice.g_engine[e].u_engine.u_qstate.u_bank1.u_ram``
+     - 8
+   * - ``fakeregfile_128x64``
+     - ``u_slice.g_engine[e].u_engine.u_blist.u_heads.u_ram``,
+       ``u_slice.g_engine[e].u_engine.u_blist.u_tails.u_ram``
+     - 8
+
+Spare cells
+~~~~~~~~~~~
+
+The clusters of the derivative have the same nine cells as in the slice, and
+they were placed on the same 12 um grid over each engine and the dispatcher.
+The area is compared with that of the standard cells in the placed netlist
+before the spares were added. The instances stand at the top of
+``sfq_slice4.v``, not under ``u_slice``, and their names take ``engine3`` as a
+fifth unit (for example ``spare_engine3_0_0_AND2``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - ``sfq_slice``, grid and clusters
+     - ``sfq_slice4``, grid and clusters
+   * - Engine 0
+     - 11 by 5, 39
+     - 8 by 6, 40
+   * - Engine 1
+     - 5 by 8, 37
+     - 8 by 5, 32
+   * - Engine 2
+     - 10 by 5, 44
+     - 8 by 6, 39
+   * - Engine 3
+     - None
+     - 8 by 6, 40
+   * - Dispatcher
+     - 5 by 2, 10
+     - 7 by 2, 14
+   * - All units
+     - 130 clusters, 1,170 cells
+     - 165 clusters, 1,485 cells
+   * - Area of the spares
+     - 115.6 um2, 1.01% of 11,488.3 um2
+     - 146.7 um2, 0.96% of 15,299.1 um2
+
+The final layout of the derivative has also been through the post-route ECO
+stage on the flow's extraction, and its views were written after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Post-route ECO
+     - ``sfq_slice``
+     - ``sfq_slice4``
+   * - Hold slack at FF afterwards
+     - 11 ps
+     - 11.5 ps, from 5.9 ps
+   * - Hold buffers added on scan inputs of registers
+     - 21
+     - 5, one of them after the input buffer of ``scan_in[15]``
+   * - Input buffers resized
+     - 8
+     - None
+
+The views of the derivative leave out the same data as those of the slice,
+listed below.
 
 What the views leave out
 ------------------------

@@ -387,11 +387,40 @@ Commit 0b2d9a8 registers the match of the take with the commit alongside the
 event, and the run now passes. Requeues sent up to the credit's own edge are
 dropped, and one sent three edges later is filed, as the interface states.
 
+Four engines
+------------
+
+The four-engine slice ``sfq_slice4`` runs the same bench and the same list of
+runs. Its bench top is ``tb/tb_sfq_slice4.sv``, which defines ``SFQ_SLICE4``
+and includes the slice's bench, so that the bench instantiates
+``sfq_slice4`` by name and overrides no parameter. At bring-up it requires
+exactly four engines in the ``ID`` register. ``make bench-slice4`` and the
+other targets with ``-slice4`` appended run it.
+
+In the workload and even-bank runs all four engines are loaded at once, so
+the enqueue link must carry an event at every edge of the 1,200-cycle
+saturated window. The bench counts the edges with ``enq_valid`` and
+``enq_ready`` both high and fails the run if it finds fewer than the engines
+can take (one edge in four for each engine, no idle edge at four engines, at
+most one idle edge in four and no two in a row at three). ``make bench-cases``
+runs the workload with one enqueue slot in 63 left empty
+(``tests/cases/link_throttle.args``) and passes only if that check fails the
+run. At four engines it read::
+
+    CHECK FAILED workload: enqueue link idle in 76 of 1200 cycles under full load, longest stretch 3 (4 engines allow 0 and 0)
+
+Every figure is measured on every engine, engine 3 included, and the printed
+figure is the worst over the engines. At four engines the bench also prints
+each engine's figure (``..._engine0`` to ``..._engine3``) and the link
+occupancy, and runs R9 and case 1 once more on all engines at once after a
+core reset. At three engines these extra lines and rounds are left out, so
+the slice's figures stay as recorded.
+
 What is not covered
 -------------------
 
 * Counters are never driven to their 16-bit saturation, which would take
   65,535 events.
-* Only the engine count that the design is built with is simulated, because
-  the bench does not override parameters.
+* Only three and four engines are simulated, one count for each slice,
+  because the bench does not override parameters.
 * Shift mode and the scan ports are left to the scan shift simulation.
