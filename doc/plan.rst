@@ -658,8 +658,8 @@ The outline is derived as the slice's was, from the four-engine netlist
 the nearest count, so that the side margins come out in whole sites. With top
 and bottom margins of 8 rows (2.16 um) the die is 150.12 um high and
 1.5 x 150.12 = 225.18 um wide, and each side takes
-(225.18 - 219.132) / 2 = 3.024 um (56 sites). The die is 33,803.0 um2, and
-the sign-off configuration of the derivative holds it to at most 33,804 um2.
+(225.18 - 219.132) / 2 = 3.024 um (56 sites). The die is 33,804.02 um2, and
+the sign-off configuration of the derivative holds it to at most 33,805 um2.
 The floorplan stage reads 63.11% utilization.
 
 Floorplan
@@ -675,6 +675,20 @@ half the core's width (109.57 um). The dispatcher lies as a band across the
 middle, the enqueue pins at the west edge, the credit and decision pins at the
 east edge and the AHB pins at the south edge's centre, between engines 2
 and 3.
+
+.. figure:: floorplan_slice4.png
+   :width: 600px
+   :alt: Floorplan of the four-engine derivative with macros, units and pins
+
+   The placed layout of the derivative at commit 17fff69 (stage 3_place),
+   drawn by ``make floorplan-picture-slice4`` in the colours of the slice's
+   figure.
+
+The placement keeps most of each engine in its quarter. In the final layout
+89.5%, 94.1%, 86.7% and 90.1% of the registers of engines 0 to 3 lie in their
+own quarter, and the rest near the middle lines, where the tag units and the
+bitmaps reach toward the dispatcher. We set no fence, because repair and
+clock buffers join no fence and would be pushed out of it.
 
 Power grid
 ^^^^^^^^^^

@@ -77,7 +77,7 @@ model = ["models/fakeregfile_128x64.sv"]
 # outline, derived from this slice's netlist: 225.18 x 150.12 um at 63% starting utilization, 1.5:1
 [[goal]]
 figure = "die_area_um2"
-max = 33804
+max = 33805
 
 # scan
 [[inserted]]
