@@ -26,3 +26,86 @@ sfq_slice,setup_slack_ns,0.030579
 sfq_slice,synth_cells,67978
 sfq_slice,timed_endpoints,68984
 sfq_slice,wire_length_um,456500
+sfq_slice4,bench_case1_service_ratio,99.2
+sfq_slice4,bench_case1_service_ratio_engine0,99.2
+sfq_slice4,bench_case1_service_ratio_engine1,99.2
+sfq_slice4,bench_case1_service_ratio_engine2,99.2
+sfq_slice4,bench_case1_service_ratio_engine3,99.2
+sfq_slice4,bench_credit_to_decision_cycles,5
+sfq_slice4,bench_credit_to_decision_cycles_engine0,5
+sfq_slice4,bench_credit_to_decision_cycles_engine1,5
+sfq_slice4,bench_credit_to_decision_cycles_engine2,5
+sfq_slice4,bench_credit_to_decision_cycles_engine3,5
+sfq_slice4,bench_cycles,3264
+sfq_slice4,bench_decision_interval_cycles,4
+sfq_slice4,bench_decision_interval_cycles_engine0,4
+sfq_slice4,bench_decision_interval_cycles_engine1,4
+sfq_slice4,bench_decision_interval_cycles_engine2,4
+sfq_slice4,bench_decision_interval_cycles_engine3,4
+sfq_slice4,bench_enqueue_interval_cycles,4
+sfq_slice4,bench_enqueue_interval_cycles_engine0,4
+sfq_slice4,bench_enqueue_interval_cycles_engine1,4
+sfq_slice4,bench_enqueue_interval_cycles_engine2,4
+sfq_slice4,bench_enqueue_interval_cycles_engine3,4
+sfq_slice4,bench_enqueue_link_idle_cycles,0
+sfq_slice4,bench_enqueue_link_occupancy,1
+sfq_slice4,bench_enqueue_to_searchable_cycles,6
+sfq_slice4,bench_enqueue_to_searchable_cycles_engine0,6
+sfq_slice4,bench_enqueue_to_searchable_cycles_engine1,6
+sfq_slice4,bench_enqueue_to_searchable_cycles_engine2,6
+sfq_slice4,bench_enqueue_to_searchable_cycles_engine3,6
+sfq_slice4,bench_even_bank_credit_to_decision_cycles,5
+sfq_slice4,bench_even_bank_credit_to_decision_cycles_engine0,5
+sfq_slice4,bench_even_bank_credit_to_decision_cycles_engine1,5
+sfq_slice4,bench_even_bank_credit_to_decision_cycles_engine2,5
+sfq_slice4,bench_even_bank_credit_to_decision_cycles_engine3,5
+sfq_slice4,bench_even_bank_decision_interval_cycles,4
+sfq_slice4,bench_even_bank_decision_interval_cycles_engine0,4
+sfq_slice4,bench_even_bank_decision_interval_cycles_engine1,4
+sfq_slice4,bench_even_bank_decision_interval_cycles_engine2,4
+sfq_slice4,bench_even_bank_decision_interval_cycles_engine3,4
+sfq_slice4,bench_even_bank_enqueue_interval_cycles,4
+sfq_slice4,bench_even_bank_enqueue_interval_cycles_engine0,4
+sfq_slice4,bench_even_bank_enqueue_interval_cycles_engine1,4
+sfq_slice4,bench_even_bank_enqueue_interval_cycles_engine2,4
+sfq_slice4,bench_even_bank_enqueue_interval_cycles_engine3,4
+sfq_slice4,bench_even_bank_enqueue_link_idle_cycles,0
+sfq_slice4,bench_even_bank_enqueue_link_occupancy,1
+sfq_slice4,bench_even_bank_enqueue_to_searchable_cycles,6
+sfq_slice4,bench_even_bank_enqueue_to_searchable_cycles_engine0,6
+sfq_slice4,bench_even_bank_enqueue_to_searchable_cycles_engine1,6
+sfq_slice4,bench_even_bank_enqueue_to_searchable_cycles_engine2,6
+sfq_slice4,bench_even_bank_enqueue_to_searchable_cycles_engine3,6
+sfq_slice4,bench_held_credit_wait_cycles,6
+sfq_slice4,bench_held_credit_wait_cycles_engine0,6
+sfq_slice4,bench_held_credit_wait_cycles_engine1,5
+sfq_slice4,bench_held_credit_wait_cycles_engine2,5
+sfq_slice4,bench_held_credit_wait_cycles_engine3,4
+sfq_slice4,bench_r9_credit_interval_cycles,4.2
+sfq_slice4,bench_r9_credit_interval_cycles_engine0,4
+sfq_slice4,bench_r9_credit_interval_cycles_engine1,4
+sfq_slice4,bench_r9_credit_interval_cycles_engine2,4
+sfq_slice4,bench_r9_credit_interval_cycles_engine3,4.2
+sfq_slice4,bench_r9_credit_to_decision_cycles,5
+sfq_slice4,bench_r9_credit_to_decision_cycles_engine0,5
+sfq_slice4,bench_r9_credit_to_decision_cycles_engine1,5
+sfq_slice4,bench_r9_credit_to_decision_cycles_engine2,5
+sfq_slice4,bench_r9_credit_to_decision_cycles_engine3,5
+sfq_slice4,bench_r9_decision_interval_cycles,4.2
+sfq_slice4,bench_r9_decision_interval_cycles_engine0,4
+sfq_slice4,bench_r9_decision_interval_cycles_engine1,4
+sfq_slice4,bench_r9_decision_interval_cycles_engine2,4
+sfq_slice4,bench_r9_decision_interval_cycles_engine3,4.2
+sfq_slice4,cell_area_um2,16061.7
+sfq_slice4,core_area_um2,31949.4
+sfq_slice4,die_area_um2,33804
+sfq_slice4,excepted_endpoints,316
+sfq_slice4,exceptions,9
+sfq_slice4,hold_slack_ns,0.011552
+sfq_slice4,max_delays_ns,13.409
+sfq_slice4,period_ns,0.909
+sfq_slice4,power_mw,119.637
+sfq_slice4,setup_slack_ns,0.030509
+sfq_slice4,synth_cells,90537
+sfq_slice4,timed_endpoints,91520
+sfq_slice4,wire_length_um,637328
