@@ -713,6 +713,11 @@ from about 1.1 ohm to about 0.3 ohm, and its share of the drop from about
 current, stays near the slice's, so we expect well under the 3% limit on each
 rail. The lower layers keep the slice's straps.
 
+The sign-off record run of the derivative (run record Layout of the
+four-engine derivative) read 1.20% (8.4 mV) on VDD and 1.28% (9.0 mV) on VSS,
+both at engine 1's tails file, with 119.6 mW at TT, 97.2 mW of it in the
+macros. Both figures rest on the SRAMs' typical-only views and are estimates.
+
 Clock trees and scan
 ^^^^^^^^^^^^^^^^^^^^
 

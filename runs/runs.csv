@@ -38,3 +38,7 @@ make_signoff_clean,b88d7b0,6_final,31.1,0,9.0,,0,15968,74521,make signoff from a
 spares_eco_first,dce21aa,6_final,30.6,0,9.5,,0,16118,75793,130 spare clusters (1170 cells) after global placement and the first post-route ECO (5 input buffers resized; flow hold 9.4 to 10.1 ps); whole sign-off with the release bars SIGNOFF PASS (29 passed)
 closure,aaff129,6_final,30.6,0,10.3,,0,16120,75814,ECO hold margin 11 ps: 21 hold buffers on scan inputs and 8 input buffers resized; 60 nets rerouted; make signoff-record SIGNOFF PASS (28 passed); IR 2.69%; 90.1 mW; flow +17.6 ps setup and +11.1 ps hold
 release_1_0,aa34533,6_final,30.6,0,10.3,,0,16120,75814,make signoff from a clean clone with an empty home and the release bars: every stage rebuilt; SIGNOFF PASS (29 passed; lock passed); figures equal to closure; 58 min at 8 threads
+slice4_place_by_location,234e2b0,3_place,32.1,0,13.3,,,20808,96339,sfq_slice4 on its derived outline (225.18 x 150.12 um); chains by place: 12163 of 21401 scan neighbours on one clock net
+slice4_place,234e2b0,3_place,27.7,0,13.2,,,20826,96500,chains ordered by clock net: 20038 of 21401 scan neighbours on one clock net; kept
+slice4_layout,17fff69,6_final,23.6,0,11.5,3,0,21329,99302,clock taps by engine; global route overflow 3 tracks on 3 edges; 5 ECO hold buffers on scan inputs; flow figures; report-taps 0 of 98 paths under 50 ps across taps
+slice4_record,17fff69,6_final,30.5,0,11.6,,0,16062,99534,make signoff-record-slice4: SIGNOFF FAIL (26 passed; mutants 80% of 85%; outline goal bound 33804 below the die's 33804.02 and corrected to 33805); IR 1.28%; 119.6 mW

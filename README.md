@@ -8,7 +8,10 @@ credits, and the slice answers each credit with the next queue to serve.
 Software sets weights and bucket granularity over AHB-Lite. The slice
 (`sfq_slice`) is closed flat on ASAP7 at 1.1 GHz, with three engines and 12
 SRAM macros (the size rule of the specification picks three; see
-runs/engine_count.rst).
+runs/engine_count.rst). Its four-engine derivative (`sfq_slice4`), for
+gateways that serve four access ports with one slice, is the same frozen RTL
+at four engines under a top of its own, with 16 SRAM macros, closed flat the
+same way.
 
 ![Final layout, registers coloured by unit](doc/layout.png)
 
@@ -20,14 +23,26 @@ blocks and the bucket heads and tails the dark red ones. Logic cells keep no
 unit's name and are grey. Engines 0 and 1 have their macros at the north edge,
 engine 2 at the south-west.
 
-The slice is signed off at its targets as release 1.0; the run and its
-figures are below.
+![Final layout of the four-engine derivative](doc/layout_slice4.png)
+
+The second picture is the final layout of `sfq_slice4` at commit 17fff69
+(`make picture-slice4`), in the same colours. Each engine holds one quarter,
+engines 0 and 1 in the north half and 2 and 3 in the south half, with its four
+macros along its outer edge: the two queue-state banks (magenta) face each
+other across the tag unit, and the heads and tails (dark red) across the
+bucket lists. The dispatcher lies across the middle, and the AHB slave at the
+south edge's centre between engines 2 and 3.
+
+The slice is signed off at its targets as release 1.0, and the derivative as
+release 1.1; the runs and their figures are below.
 
 ## Targets and results
 
 The RTL is frozen at commit 0b2d9a8 (runs/rtl_freeze.rst). An RTL change
 needs a reason from a report, a review or a failing test, written in its
 commit and its run record.
+
+### `sfq_slice`, release 1.0
 
 `make signoff` from a clean clone of the release commit aa34533, whose layout
 is that of commit aaff129, ran the sign-off command with the release bars in
@@ -63,8 +78,51 @@ command is named.
 | Mutants, all and control | >= 85%, >= 70% | 93.3%, 100% | met |
 
 Figures that rest on the SRAMs' typical-only views (paths through the
-macros, power and IR drop) are estimates. `signoff/pending` lists any open
-item; it is empty.
+macros, power and IR drop) are estimates.
+
+### `sfq_slice4`, release 1.1 (not yet signed off)
+
+`make signoff-record-slice4` on the layout of commit 17fff69 ran the
+sign-off command in both modes at SS, TT and FF at 4 jobs. It passed 26 checks
+and failed two: mutants (80% of the all draw, bar 85%) and the outline goal,
+whose bound of 33,804 um2 had come from a wrong product. The die is
+33,804.02 um2, so the bound is now 33,805 um2 (commit b3505de), and a later
+run of placement, bench and goals passed it. The figures below are from the
+record run (runs/derivative_layout.rst) unless another command is named.
+
+| Target | Limit | Measured | State |
+|---|---|---|---|
+| Core clock, setup at SS with 5% OCV, 27 ps uncertainty | 909 ps, slack >= 0 | +30.5 ps | met |
+| Fabric clock, setup at SS, 75 ps uncertainty | 2.5 ns, slack >= 0 | +853.9 ps | met |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +34.3, +20.1, +11.6 ps | met |
+| Shift mode, both clocks at 10 ns | slack >= 0 | setup +7.55 ns, hold +11.6 ps | met |
+| Core clock insertion at SS, every flop and all 16 macro clock pins | <= 380 ps | 273.9 ps mean; 269.7 to 321.5 ps by `make check-clock-slice4` | met |
+| Clock skew, port skew | | 46.0 ps, 22.3 ps | |
+| Clock-pin slew at TT | <= 60 ps | 48.4 ps | met |
+| Credit to decision, every engine | <= 6 cycles | 5 | met |
+| Enqueue to searchable, every engine | <= 8 cycles | 6 | met |
+| Decision and enqueue interval, every engine, link busy every cycle | 4 cycles | 4.0, 4.0; link occupancy 1.0 | met |
+| Port budgets (360, 455, 1,000 ps) | as locked | constraints and electrical checks pass | met |
+| Size | planned about 80,000 instances and 16 macros | 16 macros, 99,534 placed cells (90,087 logic cells) | see below |
+| Outline 1.5:1, 63% starting utilization | 1.5:1, 63%; die at most 33,805 um2 | die 225.18 x 150.12 um (33,804 um2), core 31,949 um2; 63.1% at the floorplan, 66.8% final | met |
+| Spare cells | about 1% of the cell area | 165 clusters, 1,485 cells, 0.96% at the spare-cell stage, 0.91% of the final cell area | met |
+| Signal layers M1 to M7, supply on M8 and M9 | | routing check passed | met |
+| SLVT share | <= 28% | 3.5% (`make check-vt-slice4`) | met |
+| Static IR drop at 1.5 mW a macro, fed at the M9 pins | <= 3% on each rail | VDD 1.20% (8.4 mV), VSS 1.28% (9.0 mV), estimate | met |
+| Power at TT, function workload | | 119.6 mW (macros 97.2 mW), estimate | |
+| Router violations, DRC, LVS | 0 | 0, 0 beyond stock classes, pass | met |
+| Equivalence with the synthesized netlist and the RTL | pass | pass (rtl: 96 of 66,071 points by random cycles) | met |
+| Gate-level simulation, crossings, structure | pass | pass | met |
+| No 256x64 macro | none | none (`make check-release-slice4`) | met |
+| Coverage, lines and branches | >= 90% | 99.9%, 99.7% | met |
+| Mutants, all and control | >= 85%, >= 70% | 80.0%, 90.0% | **missed** |
+
+The size differs from the plan because each engine adds about 23,000 placed
+cells, most of them in its 1,024-bit bitmap and search, its 256-entry link
+array and its epoch vectors (runs/engine_count.rst). The planned 80,000 was
+an estimate. The derivative stays well under the limit of 160,000 cells.
+
+`signoff/pending` lists the mutant miss. Release 1.0 has no open item.
 
 ## Release 1.0
 
@@ -112,9 +170,50 @@ different clock gates. There are no spare flip-flops. The ECO stage has run
 hold and resize repairs only; a setup, slew or capacitance round on the routed
 database has not been exercised.
 
+## Release 1.1
+
+Release 1.1 is the four-engine derivative `sfq_slice4`, beside release 1.0,
+which is unchanged. `make signoff-slice4` rebuilds it in `build/sfq_slice4`
+from committed files and ends in the sign-off command with the release bars,
+and `make signoff-record-slice4` renews its rows of `runs/signoff.csv`.
+`make signoff` still builds and signs off release 1.0. A CI dry run of commit
+10c0fc8 rebuilt release 1.0's layout with the same DEF and netlist as the
+release, but the whole `make signoff` of release 1.0 has not been run again
+since the derivative was added.
+
+It is not signed off yet. The record run of the layout of commit 17fff69
+failed the mutant check (80% of the all draw against 85%), and six mutants
+need sharper tests (`signoff/pending`). The release run from a clean clone
+with an empty home has not been made, because it would fail on the same
+check. The record run is in runs/derivative_layout.rst.
+
+Closed on the derivative's layout: every other check of the sign-off command
+in both modes at SS, TT and FF, the outline goal included once its bound was
+corrected, and the project's own floorplan, outline, clock, threshold-voltage,
+scan shift, X-propagation, link, view and flow checks, and equivalence of the
+final netlist with the RTL (CI dry run of commit 10c0fc8 and the record run).
+
+Open or resting on estimates:
+
+- Mutants: 24 of 30 caught. The survivors are listed in `signoff/pending`.
+- The SRAMs have typical views only, so paths through them, the power and the
+  IR drop are estimates, and their GDS cells are empty.
+- DRC ran on 74 of 368 windows. LVS traced metal and vias and extracted no
+  device.
+- Equivalence with the RTL rests 96 of 66,071 compare points on random cycles,
+  and the crossing search ran in function mode only.
+- The placement keeps 86.7% to 94.1% of each engine's registers in its
+  quarter, not all of them. No fence holds them (see the specification,
+  section Four-engine derivative).
+- Hold at FF is +11.6 ps, on a shift between link-array entries, which have a
+  clock gate each. The ECO added 5 hold buffers, against 21 in release 1.0.
+- There are no spare flip-flops, and the ECO stage has again run only a hold
+  repair on the routed database.
+
 ## Building
 
 `make ci` is the test command; `.ci/run` installs what it needs and calls it.
+It runs both slices side by side, at most two jobs at a time.
 
 | Target | What it does |
 |---|---|
@@ -125,10 +224,13 @@ database has not been exercised.
 | `make cts`, `make route`, `make eco`, `make finish` | clock tree, routing, the post-route ECO, fill, GDS |
 | `make bench` | the testbench runs in the simulator |
 | `make model` | the Murphi ordering models (outside CI) |
-| `make views` | the hand-off views in `build/views` (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC for both modes); see `doc/integration.rst` |
+| `make views` | the hand-off views of both slices in `build/views` and `build/sfq_slice4/views` (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC for both modes); see `doc/integration.rst` |
 | `make signoff` | the whole flow from a clean build, the project's own checks, the views, equivalence and the sign-off command with the release bars |
 | `make signoff-record` | the same, with the sign-off command renewing `runs/signoff.csv` instead of the release bars |
 | `make picture`, `make floorplan-picture` | the layout picture and the specification's floorplan figure |
+| `make report-taps` | lists the core paths under 50 ps of setup slack at SS whose ends hang from different clock taps |
+| `make bench-cases` | the workload with a throttled enqueue link, which the bench's link check must fail |
+| any target with `-slice4` appended | the same for the four-engine derivative in `build/sfq_slice4`, such as `make signoff-slice4` |
 
 `build/` should be a link to a scratch folder; nothing under it is committed.
 
