@@ -368,6 +368,54 @@ again takes precedence, and the next shift overwrites it. No lookup can
 therefore see it, and every sequence of writes and shifts gives the same
 start tags as the design.
 
+Four-engine mutants
+^^^^^^^^^^^^^^^^^^^
+
+The mutant draw of ``sfq_slice4`` hits other lines and instances. Its record
+run caught 24 of 30, and we sharpened three runs for the survivors. Each was
+then seen to fail with the mutant switched on in the sign-off command's own
+mutant build of the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Mutant
+     - What it changes at the ports
+     - Killed by
+   * - Engine 0's skid room held full (``sfq_dispatch``)
+     - The dispatcher takes an event that engine 0's skid buffer cannot hold,
+       and the event is lost.
+     - ``+test=errors``, the back-to-back burst now sent to every engine in
+       turn
+   * - Engine 3's set bit of link entry 99 inverted on the tail test
+       (``sfq_blist``)
+     - Appending to a bucket whose tail is queue 99 loses the link, so the
+       next decision names the wrong queue.
+     - ``+test=models``, every queue made a bucket's tail and followed by
+       the next queue, on every engine
+   * - Bit 3 of engine 1's read queue held at 0 in the backlog compare
+       (``sfq_tag``)
+     - A queue filed just after one that differs from it in bit 3 is taken
+       for a duplicate.
+     - ``+test=models``, all 256 queues filed in falling order, with
+       ``DUPLICATE_DROPS`` read back
+   * - Engine 1's status clear decoded from a wrong address bit
+       (``sfq_engine``)
+     - Writing 1 to ``PARITY_ERROR`` leaves the bit set.
+     - ``+test=ahb``, parity injection, ``STATUS`` clear and repair on every
+       engine
+   * - Engine 3's queue-state access error held at 0 (``sfq_qstate``)
+     - A read of a word with bad parity answers OKAY.
+     - ``+test=ahb``, the same round
+
+One survivor of that draw stands. The crossing's ``outstanding`` flag held at
+0 only matters when a new engine access reaches the core before the engine
+has answered one that a fabric reset cut off. An engine answers within about
+8 core cycles, while a fabric reset of the required length, its synchronizer
+and the slave's wait states take more than 20 core cycles before the next
+access, so no sequence at the ports can show it.
+
 Event in its decision's commit cycle
 ------------------------------------
 
