@@ -160,9 +160,26 @@ half of the slice's drop. The IR drop and power rest on the SRAMs'
 typical-only views and are estimates. DRC ran on 74 of the die's 368 windows,
 and LVS traced metal and vias without extracting devices.
 
-Not run: the release run from a clean clone, since it would fail on the
-mutants, and the whole ``make signoff`` of release 1.0 after the derivative
-was added. The CI dry run of commit 10c0fc8 (both slices side by side, empty
+Sharper tests
+-------------
+
+Five of the six survivors were then caught by sharper runs of the bench
+(commit caf2b43, verification document, section Four-engine mutants). The
+mutant check alone on the same layout then read::
+
+    all pass 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 1 set aside)
+    control pass 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+Its only failure was the pending row, which nothing failed under any more, so
+the row is gone.
+
+``make signoff`` of release 1.0 from a clean clone of commit 985696d with an
+empty home gave ``SIGNOFF PASS sfq_slice: 29 passed`` with its record check
+at 29 of 29, in 66 minutes, so the derivative left release 1.0 as released.
+
+Not run: the derivative's whole sign-off with the release bars from a clean
+clone, on the commit with the sharper tests. The record in
+``runs/signoff.csv`` still holds the first run's mutant figures. The CI dry run of commit 10c0fc8 (both slices side by side, empty
 home, 42 minutes beside the record run) passed and rebuilt release 1.0's
 final DEF and netlist identical to the released ones, and the derivative's
 identical to this layout.

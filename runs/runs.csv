@@ -42,3 +42,5 @@ slice4_place_by_location,234e2b0,3_place,32.1,0,13.3,,,20808,96339,sfq_slice4 on
 slice4_place,234e2b0,3_place,27.7,0,13.2,,,20826,96500,chains ordered by clock net: 20038 of 21401 scan neighbours on one clock net; kept
 slice4_layout,17fff69,6_final,23.6,0,11.5,3,0,21329,99302,clock taps by engine; global route overflow 3 tracks on 3 edges; 5 ECO hold buffers on scan inputs; flow figures; report-taps 0 of 98 paths under 50 ps across taps
 slice4_record,17fff69,6_final,30.5,0,11.6,,0,16062,99534,make signoff-record-slice4: SIGNOFF FAIL (26 passed; mutants 80% of 85%; outline goal bound 33804 below the die's 33804.02 and corrected to 33805); IR 1.28%; 119.6 mW
+slice4_mutants,caf2b43,6_final,,,,,,,,signoff --only mutants on the layout of 17fff69 with the sharper bench: all 96.7% (29 of 30); control 95% (19 of 20)
+release_1_0_recheck,985696d,6_final,30.6,0,10.3,,0,16120,75814,make signoff of release 1.0 from a clean clone with an empty home after the derivative was added: SIGNOFF PASS (29 passed; record 29 of 29); 66 min at 8 threads

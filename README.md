@@ -80,7 +80,7 @@ command is named.
 Figures that rest on the SRAMs' typical-only views (paths through the
 macros, power and IR drop) are estimates.
 
-### `sfq_slice4`, release 1.1 (not yet signed off)
+### `sfq_slice4`, release 1.1 (not yet released)
 
 `make signoff-record-slice4` on the layout of commit 17fff69 ran the
 sign-off command in both modes at SS, TT and FF at 4 jobs. It passed 26 checks
@@ -89,6 +89,9 @@ whose bound of 33,804 um2 had come from a wrong product. The die is
 33,804.02 um2, so the bound is now 33,805 um2 (commit b3505de), and a later
 run of placement, bench and goals passed it. The figures below are from the
 record run (runs/derivative_layout.rst) unless another command is named.
+Sharper tests (commit caf2b43) then caught five of the six surviving mutants,
+and `signoff run signoff/sfq_slice4.toml --only mutants` passed at 96.7% and
+95.0% on the same layout.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
@@ -115,14 +118,14 @@ record run (runs/derivative_layout.rst) unless another command is named.
 | Gate-level simulation, crossings, structure | pass | pass | met |
 | No 256x64 macro | none | none (`make check-release-slice4`) | met |
 | Coverage, lines and branches | >= 90% | 99.9%, 99.7% | met |
-| Mutants, all and control | >= 85%, >= 70% | 80.0%, 90.0% | **missed** |
+| Mutants, all and control | >= 85%, >= 70% | 96.7%, 95.0% by `--only mutants` at caf2b43 (80.0%, 90.0% in the record run) | met |
 
 The size differs from the plan because each engine adds about 23,000 placed
 cells, most of them in its 1,024-bit bitmap and search, its 256-entry link
 array and its epoch vectors (runs/engine_count.rst). The planned 80,000 was
 an estimate. The derivative stays well under the limit of 160,000 cells.
 
-`signoff/pending` lists the mutant miss. Release 1.0 has no open item.
+`signoff/pending` is empty.
 
 ## Release 1.0
 
@@ -178,14 +181,18 @@ from committed files and ends in the sign-off command with the release bars,
 and `make signoff-record-slice4` renews its rows of `runs/signoff.csv`.
 `make signoff` still builds and signs off release 1.0. A CI dry run of commit
 10c0fc8 rebuilt release 1.0's layout with the same DEF and netlist as the
-release, but the whole `make signoff` of release 1.0 has not been run again
-since the derivative was added.
+release, and `make signoff` from a clean clone of commit 985696d with an
+empty home gave SIGNOFF PASS for release 1.0 (29 passed, its record check
+29 of 29) in 66 minutes.
 
-It is not signed off yet. The record run of the layout of commit 17fff69
-failed the mutant check (80% of the all draw against 85%), and six mutants
-need sharper tests (`signoff/pending`). The release run from a clean clone
-with an empty home has not been made, because it would fail on the same
-check. The record run is in runs/derivative_layout.rst.
+It is not released yet. The record run of the layout of commit 17fff69
+failed the mutant check (80% of the all draw against 85%) and the outline
+goal, whose bound was wrong. Both are mended: sharper tests catch 29 of the 30
+mutants (96.7%) in a run of the mutant check alone, and the bound is the
+die's ceiling. A whole sign-off run with the release bars, from a clean clone
+with an empty home, has not been made on the mended commit, and the record in
+`runs/signoff.csv` still holds the first run's mutant figures. The runs are in
+runs/derivative_layout.rst.
 
 Closed on the derivative's layout: every other check of the sign-off command
 in both modes at SS, TT and FF, the outline goal included once its bound was
@@ -195,7 +202,9 @@ final netlist with the RTL (CI dry run of commit 10c0fc8 and the record run).
 
 Open or resting on estimates:
 
-- Mutants: 24 of 30 caught. The survivors are listed in `signoff/pending`.
+- Mutants: 29 of 30 caught in the run of the mutant check alone. The
+  survivor cannot be seen at the ports (verification document, section
+  Four-engine mutants).
 - The SRAMs have typical views only, so paths through them, the power and the
   IR drop are estimates, and their GDS cells are empty.
 - DRC ran on 74 of 368 windows. LVS traced metal and vias and extracted no
