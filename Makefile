@@ -32,11 +32,12 @@ SLICE4 := TOP=sfq_slice4 ENGINES= DESIGN=design_slice4.json BUILD=$(BUILD)/sfq_s
 # Continuous integration, in about half an hour: for each slice, the sign-off's source checks, the memory
 # release, the flow at full size through GDS, its early sign-off, the project's own checks, the hand-off views
 # and their check, and equivalence of the routed netlist with the RTL; mutants and coverage for release 1.0.
-# The two slices run side by side, two jobs at a time at most, after the shared kit is built.
+# The two slices run side by side after the shared kit is built, CI_JOBS recipes at a time across both.
+CI_JOBS ?= 4
 .PHONY: ci ci-level ci-bench ci-release ci-flow ci-early ci-checks ci-equivalence check-flow check-flow-cases signoff
 ci:
 	$(MAKE) --no-print-directory kit
-	$(MAKE) --no-print-directory -j2 --output-sync=target ci-level ci-level-slice4
+	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target ci-level-slice4 ci-level
 
 ci-level: ci-bench ci-flow ci-release ci-early ci-checks ci-equivalence
 
