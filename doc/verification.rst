@@ -416,6 +416,41 @@ has answered one that a fabric reset cut off. An engine answers within about
 and the slave's wait states take more than 20 core cycles before the next
 access, so no sequence at the ports can show it.
 
+The release run of commit cb40620 drew the same 30 and caught 29, and its
+control draw caught 19 of 20. The control survivor (91) inverts the core
+reset in the clear of the dispatcher's stage-1 reservation bit. In the
+mutant's netlist the bit is then only left uncleared while the reset is held,
+and shifts as before once it ends. The stale bit reaches stage 2 in the first
+cycle after the reset, when every decision buffer and every engine's pop
+history has just been cleared, so no engine has a decision pending: the
+reservation grants nothing and, as the merge's pointer only moves on a grant,
+leaves it where the reset put it. No sequence at the ports can show it. That
+survivor led to the slot rounds below, which test the reservations themselves;
+they do not kill it.
+
+Fixed decision slots
+--------------------
+
+The interface specification (section Latency and rate) gives each fresh
+credit a fixed slot on the decision link. Before the slot rounds no run had
+fresh credits answered while other engines' buffered decisions drained, so a
+merge that ignored the reservations met every check. The errors run now
+holds ``dec_ready`` low while every engine but one fills its buffer of 4, lets
+it rise, and sends the remaining engine two credits at the contract's rate,
+starting 1 to ``engines`` edges later, one start for each phase of the merge's
+turn, for every engine in turn. Each answer is judged against the 6-cycle
+limit, and every one of them must come after the same number of cycles. Each
+round also fails unless both credits were judged and another engine still had
+a decision waiting when the first answer left.
+
+Both slices pass, with every fresh credit answered after 5 cycles. With
+``reserved_hit`` tied to 0 in a scratch copy of ``sfq_dispatch``, built and
+run by hand, the four-engine errors run failed on the limit (``engine 0 credit
+at edge 872 answered after 7 cycles (limit 6)``), and the three-engine run
+failed on the fixed slot (``fresh credits answered after 5 to 6 cycles while
+buffers drained; their slots are fixed``), since with two other engines the
+merge's turn delays a fresh credit by one cycle only.
+
 Event in its decision's commit cycle
 ------------------------------------
 
