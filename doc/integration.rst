@@ -463,6 +463,9 @@ in ``build/sfq_slice4/views``, written from
 chain order and the ECO figures are from the flow's reports on the same
 layout. The figures of ``sfq_slice`` that appear here for the first time (pin
 spans, strap centres and chain lengths) were read from its release 1.0 views.
+The views that the release 1.1 sign-off built from a clean clone of commit
+``cb40620`` have the same SHA-256 sums, except the GDS, which differs only in
+the date fields of its headers (runs/release_1_1.rst).
 
 .. list-table::
    :header-rows: 1

@@ -80,18 +80,15 @@ command is named.
 Figures that rest on the SRAMs' typical-only views (paths through the
 macros, power and IR drop) are estimates.
 
-### `sfq_slice4`, release 1.1 (not yet released)
+### `sfq_slice4`, release 1.1
 
-`make signoff-record-slice4` on the layout of commit 17fff69 ran the
-sign-off command in both modes at SS, TT and FF at 4 jobs. It passed 26 checks
-and failed two: mutants (80% of the all draw, bar 85%) and the outline goal,
-whose bound of 33,804 um2 had come from a wrong product. The die is
-33,804.02 um2, so the bound is now 33,805 um2 (commit b3505de), and a later
-run of placement, bench and goals passed it. The figures below are from the
-record run (runs/derivative_layout.rst) unless another command is named.
-Sharper tests (commit caf2b43) then caught five of the six surviving mutants,
-and `signoff run signoff/sfq_slice4.toml --only mutants` passed at 96.7% and
-95.0% on the same layout.
+`make signoff-slice4` from a clean clone of the release commit cb40620, whose
+layout is that of commit 17fff69, ran the sign-off command with the release
+bars in both modes at SS, TT and FF and gave **SIGNOFF PASS** (29 checks
+passed, the outline goal and the record check of 85 figures among them;
+runs/release_1_1.rst). The figures below are from that run unless another
+command is named; the fabric clock's slack is from the record run of the same
+layout (runs/derivative_layout.rst).
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
@@ -118,7 +115,7 @@ and `signoff run signoff/sfq_slice4.toml --only mutants` passed at 96.7% and
 | Gate-level simulation, crossings, structure | pass | pass | met |
 | No 256x64 macro | none | none (`make check-release-slice4`) | met |
 | Coverage, lines and branches | >= 90% | 99.9%, 99.7% | met |
-| Mutants, all and control | >= 85%, >= 70% | 96.7%, 95.0% by `--only mutants` at caf2b43 (80.0%, 90.0% in the record run) | met |
+| Mutants, all and control | >= 85%, >= 70% | 96.7%, 95.0% (80.0%, 90.0% in the record run, before the sharper tests) | met |
 
 The size differs from the plan because each engine adds about 23,000 placed
 cells, most of them in its 1,024-bit bitmap and search, its 256-entry link
@@ -175,54 +172,56 @@ database has not been exercised.
 
 ## Release 1.1
 
-Release 1.1 is the four-engine derivative `sfq_slice4`, beside release 1.0,
-which is unchanged. `make signoff-slice4` rebuilds it in `build/sfq_slice4`
-from committed files and ends in the sign-off command with the release bars,
-and `make signoff-record-slice4` renews its rows of `runs/signoff.csv`.
-`make signoff` still builds and signs off release 1.0. A CI dry run of commit
-10c0fc8 rebuilt release 1.0's layout with the same DEF and netlist as the
-release, and `make signoff` from a clean clone of commit 985696d with an
-empty home gave SIGNOFF PASS for release 1.0 (29 passed, its record check
-29 of 29) in 66 minutes.
-
-It is not released yet. The record run of the layout of commit 17fff69
-failed the mutant check (80% of the all draw against 85%) and the outline
-goal, whose bound was wrong. Both are mended: sharper tests catch 29 of the 30
-mutants (96.7%) in a run of the mutant check alone, and the bound is the
-die's ceiling. A whole sign-off run with the release bars, from a clean clone
-with an empty home, has not been made on the mended commit, and the record in
-`runs/signoff.csv` still holds the first run's mutant figures. The runs are in
+Release 1.1 is the four-engine derivative `sfq_slice4` at commit cb40620,
+with the layout of commit 17fff69, beside release 1.0, which is unchanged.
+`make signoff-slice4` rebuilds it in `build/sfq_slice4` from committed files
+and ends in the sign-off command with the release bars; run from a clean clone
+with an empty home it gave SIGNOFF PASS in 116 minutes (runs/release_1_1.rst).
+`make signoff-record-slice4` renews its rows of `runs/signoff.csv`. `make
+signoff` still builds and signs off release 1.0: from a clean clone of commit
+985696d with an empty home it gave SIGNOFF PASS (29 passed, its record check
+29 of 29) in 66 minutes. The derivative's runs are in
 runs/derivative_layout.rst.
 
-Closed on the derivative's layout: every other check of the sign-off command
-in both modes at SS, TT and FF, the outline goal included once its bound was
-corrected, and the project's own floorplan, outline, clock, threshold-voltage,
-scan shift, X-propagation, link, view and flow checks, and equivalence of the
-final netlist with the RTL (CI dry run of commit 10c0fc8 and the record run).
+The hand-off set is built by `make views` into `build/sfq_slice4/views`, with
+the same files as release 1.0's under the name `sfq_slice4`; the integration
+notes give its figures.
+
+Closed: every check of the sign-off command, in function and shift mode at SS,
+TT and FF, with the outline goal; the project's own floorplan, outline, clock,
+clock-tap, threshold-voltage, scan shift, X-propagation, link, view and flow
+checks; and equivalence of the final netlist with the RTL.
 
 Open or resting on estimates:
 
-- Mutants: 29 of 30 caught in the run of the mutant check alone. The
-  survivor cannot be seen at the ports (verification document, section
+- Mutants: 29 of 30 caught in the all draw and 19 of 20 in the control draw.
+  Neither survivor can be seen at the ports (verification document, section
   Four-engine mutants).
 - The SRAMs have typical views only, so paths through them, the power and the
-  IR drop are estimates, and their GDS cells are empty.
+  IR drop are estimates, and their GDS cells are empty. The real memories must
+  be merged before chip DRC and LVS.
 - DRC ran on 74 of 368 windows. LVS traced metal and vias and extracted no
   device.
 - Equivalence with the RTL rests 96 of 66,071 compare points on random cycles,
   and the crossing search ran in function mode only.
-- The placement keeps 86.7% to 94.1% of each engine's registers in its
-  quarter, not all of them. No fence holds them (see the specification,
-  section Four-engine derivative).
-- Hold at FF is +11.6 ps, on a shift between link-array entries, which have a
-  clock gate each. The ECO added 5 hold buffers, against 21 in release 1.0.
-- There are no spare flip-flops, and the ECO stage has again run only a hold
-  repair on the routed database.
+- The models carry no on-chip variation derate, and there is no shift-mode
+  model.
+
+Known weaknesses: the placement keeps 86.7% to 94.1% of each engine's
+registers in its quarter, not all of them, and no fence holds them (see the
+specification, section Four-engine derivative). Hold at FF is +11.6 ps, on a
+shift between link-array entries, which have a clock gate each; the ECO added
+5 hold buffers, against 21 in release 1.0. There are no spare flip-flops, and
+the ECO stage has again run only a hold repair on the routed database. The
+bench's slot rounds (verification document, section Fixed decision slots)
+came after the release commit, and its sign-off did not run them.
 
 ## Building
 
 `make ci` is the test command; `.ci/run` installs what it needs and calls it.
-It runs both slices side by side, at most two jobs at a time.
+It runs both slices side by side, four recipes at a time (`CI_JOBS`); a dry run
+of commit 7c31481 from a clean clone with an empty home passed in 23 minutes,
+with simulator builds of the bench beside it for part of that time.
 
 | Target | What it does |
 |---|---|
