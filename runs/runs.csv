@@ -46,3 +46,4 @@ slice4_mutants,caf2b43,6_final,,,,,,,,signoff --only mutants on the layout of 17
 release_1_0_recheck,985696d,6_final,30.6,0,10.3,,0,16120,75814,make signoff of release 1.0 from a clean clone with an empty home after the derivative was added: SIGNOFF PASS (29 passed; record 29 of 29); 66 min at 8 threads
 release_1_1,cb40620,6_final,30.5,0,11.6,,0,16062,99534,make signoff-slice4 from a clean clone with an empty home and the release bars: every stage rebuilt (final netlist and ECO database equal to 17fff69); SIGNOFF PASS (29 passed; goals 5 of 5; record 85 of 85; mutants 96.7% and 95%); 116 min at 8 threads and 4 sign-off jobs
 ci_four_jobs,7c31481,ci,,,,,,,,.ci/run from a clean clone with an empty home with four recipes at a time: passed in 1386 s (against 2526 s at two for 10c0fc8); peak memory in use 13.8 GB; simulator builds ran beside it for part of the time
+ci_head,41dfa76,ci,,,,,,,,.ci/run from a clean clone with an empty home alone on the machine with the slot rounds: passed in 1449 s

@@ -220,8 +220,8 @@ came after the release commit, and its sign-off did not run them.
 
 `make ci` is the test command; `.ci/run` installs what it needs and calls it.
 It runs both slices side by side, four recipes at a time (`CI_JOBS`); a dry run
-of commit 7c31481 from a clean clone with an empty home passed in 23 minutes,
-with simulator builds of the bench beside it for part of that time.
+of commit 41dfa76 from a clean clone with an empty home, alone on the machine,
+passed in 24 minutes (runs/runs.csv).
 
 | Target | What it does |
 |---|---|
