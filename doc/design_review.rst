@@ -4,7 +4,9 @@ Williwaw-SFQ design review
 The plan was reviewed before design work by reviewers who had no part in it
 and saw only the requirements and the plan. They worked concrete cases through
 it and reported the faults that they could show. A second reading of the plan
-found five more cases (S1 to S5), and the ordering models found one (M1). Each
+found five more cases (S1 to S5), and the ordering models found one (M1). A
+reading of the released RTL against the interface document found E1, which
+revision B fixes on metal only (runs/eco_revision_b.rst). Each
 row gives the failing case, its severity, the fix that the specification now
 carries, and the testbench run (``+test=NAME``) or record that covers it.
 
@@ -160,3 +162,17 @@ carries, and the testbench run (``+test=NAME``) or record that covers it.
      - The tail read in the cycle before the list write is of the bucket that
        the write will use, judged after that cycle's move.
      - ``models`` (case model_pipeline_remap), the pipeline model
+   * - E1
+     - The engine counts its calendar as busy while any event is in its read
+       cycle, and one of length 0 is there too though it is never filed. So on
+       an empty engine, in the cycle after such an event is taken,
+       ``STATUS.CALENDAR_EMPTY`` reads 0 and a ``GRANULARITY`` write completes
+       with ERROR, where the interface document gives 1 and OKAY. The bench
+       accepted either answer there, so no run saw it.
+     - moderate
+     - Revision B leaves an event of length 0 out of the engine's calendar
+       test, as a metal-only ECO of the released layouts, and gives the
+       slice's ``ID`` register a revision field.
+     - ``errors`` (calendar rounds: zero-length events swept against a
+       ``GRANULARITY`` write and a ``STATUS`` read on every engine, filed
+       events still refused, ``ID`` revision), which fails on revision A

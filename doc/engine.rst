@@ -316,9 +316,12 @@ Hazards and their outcomes
    * - Weight write against an event of another queue
      - The event is never delayed
    * - Granularity write
-     - Refused with ERROR unless no backlog bit is set and no event is in
-       k + 1. Otherwise V is rounded down to a multiple of ``1 << g`` and
-       ``cur`` becomes ``(V >> g) mod 1024``
+     - Refused with ERROR unless no backlog bit is set and no event of
+       length 1 or more is in k + 1. Otherwise V is rounded down to a
+       multiple of ``1 << g`` and ``cur`` becomes ``(V >> g) mod 1024``. A
+       duplicate in k + 1 still refuses it, because the backlog lookup that
+       finds one is too slow to reach the register decode in that cycle.
+       Revision A counted an event of length 0 too
    * - Parity error in an event's word
      - Counted with the queue, flag set, S = V and W = 256, fresh word written
    * - Parity error in a register read

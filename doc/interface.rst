@@ -275,6 +275,14 @@ Where requests meet
        write's read, and the new one otherwise.
    * - Granularity write with the calendar not empty
      - Completes with ERROR and ``g`` is unchanged.
+   * - Granularity write or ``STATUS`` read decoded in the cycle after an
+       empty engine takes an event
+     - An event of length 1 or more makes the calendar not empty from that
+       cycle on, because a write would race the event's quantization. This
+       holds for a duplicate taken in its queue's commit cycle too, which is
+       dropped only after that cycle. An event of length 0 leaves the
+       calendar empty: ``CALENDAR_EMPTY`` reads 1 and the write completes
+       with OKAY.
    * - Credit for an engine with nothing searchable
      - Held; its decision follows as stated under Latency and rate.
    * - Credit or event with a bad engine ID
@@ -332,7 +340,8 @@ is engine e, and a block at or above 1 + ``ENGINES`` completes with ERROR.
      - 0x000
      - ``ID``
      - RO
-     - 0x5346_5100 + ``ENGINES``
+     - [31:8] 0x53_4651, [7:4] ``REVISION``, [3:0] ``ENGINES``. Revision B
+       reads 0x5346_5113 at three engines and 0x5346_5114 at four
    * - slice
      - 0x004
      - ``STATUS``
@@ -356,13 +365,16 @@ is engine e, and a block at or above 1 + ``ENGINES`` completes with ERROR.
      - ``GRANULARITY``
      - RW
      - [3:0] ``g``, 0 to 12, reset 0. A larger value, or any write while the
-       calendar is not empty, completes with ERROR and changes nothing.
+       calendar is not empty, completes with ERROR and changes nothing. The
+       calendar is empty when no queue is backlogged and the engine took no
+       event of length 1 or more in the cycle before. An event of length 0
+       is never filed, so it leaves the calendar empty.
    * - engine
      - 0x004
      - ``STATUS``
      - RO, bit 1 W1C
-     - Bit 0 ``CALENDAR_EMPTY``: no queue backlogged. Bit 1 ``PARITY_ERROR``:
-       sticky.
+     - Bit 0 ``CALENDAR_EMPTY``: the calendar is empty, as defined under
+       ``GRANULARITY``. Bit 1 ``PARITY_ERROR``: sticky.
    * - engine
      - 0x008
      - ``VIRTUAL_TIME``
@@ -464,3 +476,27 @@ stitched after placement: 15 chains on ``core_clk`` and one on ``fab_clk``
 (chain 15), each from ``scan_in[i]`` to ``scan_out[i]``. The kit's scan
 flip-flop has only an inverted output, so a chain may invert. The reset
 synchronizers are not on any chain. In function mode ``scan_en`` must be 0.
+
+Revision history
+----------------
+
+The ``REVISION`` field of the slice's ``ID`` register tells the revisions
+apart. Revision B is a metal-only change of revision A's layout, with the same
+ports, clocks, timing and outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``ID[7:4]``
+     - Change
+   * - A (releases 1.0 and 1.1)
+     - 0
+     - First release. Erratum: in the cycle after an empty engine takes an
+       event of length 0, ``STATUS.CALENDAR_EMPTY`` reads 0 and a
+       ``GRANULARITY`` write completes with ERROR, where this document gives
+       1 and OKAY. Software that sees the ERROR can repeat the write.
+   * - B (release 1.2)
+     - 1
+     - An event of length 0 leaves the calendar empty, as above. The
+       ``REVISION`` field is added.

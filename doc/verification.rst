@@ -154,7 +154,7 @@ and both resets active low. Each run ends with ``BENCH PASS`` or
        halves before any is read back, queue-state reads after traffic.
      - R8, R12
    * - ``+test=errors``
-     - Bad engine IDs on both links, length 0, duplicates of a listed queue
+     - Calendar rounds on every engine first (see below). Bad engine IDs on both links, length 0, duplicates of a listed queue
        and of one still in the pipeline, a requeue right after its decision,
        bursts through the skid buffers, 70 credits to an empty engine
        (``crd_ready`` must fall before the counter holds 64), dec_ready low
@@ -470,6 +470,50 @@ Commit 0b2d9a8 registers the match of the take with the commit alongside the
 event, and the run now passes. Requeues sent up to the credit's own edge are
 dropped, and one sent three edges later is filed, as the interface states.
 
+Calendar in an event's read cycle
+---------------------------------
+
+Revision B counts an event of length 0 as leaving the calendar empty (the
+interface document, sections Register map and Revision history). The errors
+run starts with calendar rounds on every engine in turn. The bench starts an
+engine register access only where the fabric edge that sends the request lies
+at least 0.15 ns from every core edge, so it knows the core edge at which the
+engine first sees the request, and it sends an event at a fixed offset from
+that edge (-1 to 6 edges). It fails if the access or the event leaves at
+another edge than planned.
+
+The read cycle is found first, at the ports. The engine counts a drop of
+length 0 at the end of the event's read cycle, so a ``ZERO_LENGTH_DROPS`` read
+includes the event while it is sent early and misses it from the offset at
+which the read cycle is the decode cycle. Every engine, seed and period tried
+shows one step, at offset 2, and the run fails without one. Then, at every
+offset:
+
+* an event of length 0 with a ``GRANULARITY`` write must give OKAY, and the
+  new value must read back;
+* an event of length 0 with a ``STATUS`` read must give ``CALENDAR_EMPTY`` = 1;
+* an event of length 256 (filed) from three cycles before the decode up to
+  the read cycle must refuse the write with ERROR, leave ``g`` unchanged and
+  read ``CALENDAR_EMPTY`` = 0, and a write 12 cycles after the event, and
+  again once its decision has left, is judged as well;
+* the ``ID`` register's revision field must read 1.
+
+On revision A's RTL (the frozen ``rtl/`` with this bench) the run fails on
+every engine of both slices, at the one offset whose decode falls in the
+read cycle:
+
+.. code-block:: text
+
+   CHECK FAILED calendar: engine 0: granularity write refused with an event of
+   length 0 sent at offset 2, decoded in its read cycle (core edge 713)
+   CHECK FAILED calendar: engine 0: STATUS read  0x0 with an event of length 0
+   sent at offset 2, decoded in its read cycle (core edge 1109)
+
+With ``calendar_empty = !backlog_any`` in a scratch copy, the filed-event
+round failed at offset 2 on every engine, so that round can fail too. The
+reference model no longer leaves the write's answer or ``CALENDAR_EMPTY`` open
+around an event of length 0.
+
 Four engines
 ------------
 
@@ -507,3 +551,13 @@ What is not covered
 * Only three and four engines are simulated, one count for each slice,
   because the bench does not override parameters.
 * Shift mode and the scan ports are left to the scan shift simulation.
+* A ``GRANULARITY`` write or ``STATUS`` read whose decode window holds an
+  event of length 1 or more, or a pop, is not judged, because the ports do not
+  show the decode cycle. This leaves out the duplicate taken in its queue's
+  commit cycle with no other queue backlogged, which revision B refuses for
+  one cycle (the interface document, section Where requests meet). A decode
+  before an event's read cycle is not judged either.
+* The read cycle is found from a deterministic crossing, which zero-delay
+  simulation gives. If the drop counter counted a cycle away from the cycle
+  that the calendar test uses, the filed-event round's offsets would be off by
+  one.

@@ -1,0 +1,69 @@
+# Revision B: the frozen RTL and bench with the patch in eco/, as a copy in build/revision_b, and a metal-only
+# ECO of the released layout that implements it on the spare gates, in $(BUILD)/eco_b.
+
+REVISION_B_PATCH := eco/revision_b.patch
+# The rules below call make again with the revision B design file, and that inner make uses only the plain
+# rules of synthesis and simulation.
+ifeq ($(filter %_b.json,$(DESIGN)),)
+REVISION_B_SRC   := build/revision_b
+DESIGN_B         := $(DESIGN:.json=_b.json)
+ECO_B_DIR        := $(BUILD)/eco_b
+
+# The copy is rewritten file by file, and a file keeps its date while its content stays, so that
+# synthesis and the bench build again only when the patch or the frozen sources change.
+.PHONY: revision-b
+revision-b: $(REVISION_B_SRC)/applied
+
+$(REVISION_B_SRC)/applied: $(REVISION_B_PATCH) $(wildcard rtl/*.sv tb/*.sv)
+	rm -rf $(REVISION_B_SRC).new
+	mkdir -p $(REVISION_B_SRC).new
+	cp -r rtl tb $(REVISION_B_SRC).new/
+	patch -p1 -s -d $(REVISION_B_SRC).new < $(REVISION_B_PATCH)
+	find $(REVISION_B_SRC).new -name '*.orig' -delete
+	cd $(REVISION_B_SRC).new && for file in rtl/*.sv tb/*.sv; do \
+	  mkdir -p ../revision_b/$$(dirname $$file); \
+	  cmp -s $$file ../revision_b/$$file || cp $$file ../revision_b/$$file; \
+	done
+	rm -rf $(REVISION_B_SRC).new
+	touch $@
+
+# bench and synthesis of revision B, each in the ECO's own folder
+.PHONY: bench-b bench-build-b bench-one-b synth-b xcheck-b
+bench-b bench-build-b bench-one-b synth-b xcheck-b: $(REVISION_B_SRC)/applied
+	$(MAKE) --no-print-directory $(@:-b=) DESIGN=$(DESIGN_B) SIM_DIR=$(ECO_B_DIR)/sim SYNTH_DIR=$(ECO_B_DIR)/synth
+
+$(ECO_B_DIR)/synth/$(TOP).v: $(REVISION_B_SRC)/applied
+	$(MAKE) --no-print-directory synth DESIGN=$(DESIGN_B) SYNTH_DIR=$(ECO_B_DIR)/synth
+
+# The patch: endpoints whose logic differs between the start layout and the resynthesized netlist, and for
+# each group of them one point that takes an existing net or a spare gate of the nearest cluster.
+ECO_LIBERTY = $(filter-out %SRAM_TT_nldm_211120.lib.gz %SRAM_TT_nldm_220122.lib.gz %SRAM_TT_nldm_220123.lib, \
+    $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_*VT_TT_nldm_*)) $(KIT)/lib/NLDM/fakeram7_128x64.lib \
+    $(KIT)/lib/NLDM/fakeregfile_128x64.lib
+
+.PHONY: eco-patch-b
+eco-patch-b: $(ECO_B_DIR)/patch.txt
+$(ECO_B_DIR)/patch.txt: flow/eco_patch.py $(PNR_DIR)/6_final.odb $(ECO_B_DIR)/synth/$(TOP).v
+	python3 flow/eco_patch.py --start $(PNR_DIR)/6_final.v --start-def $(PNR_DIR)/6_final.def \
+	  --target $(ECO_B_DIR)/synth/$(TOP).v --liberty $(ECO_LIBERTY) \
+	  --patch $@.new --report $(ECO_B_DIR)/patch.rpt > $(ECO_B_DIR)/patch.log 2>&1 || { tail -20 $(ECO_B_DIR)/patch.log; exit 1; }
+	grep -v "differs:" $(ECO_B_DIR)/patch.log
+	mv $@.new $@
+
+# checks of the patched layout
+.PHONY: frozen-b equivalence-b equivalence-b-refused views-b
+frozen-b: $(ECO_B_DIR)/7_final.odb
+	signoff run signoff/$(TOP)_b.toml --only frozen --out $(ECO_B_DIR)/signoff_frozen
+
+equivalence-b: $(ECO_B_DIR)/7_final.odb
+	$(MAKE) --no-print-directory equivalence DESIGN=$(DESIGN_B) SYNTH_DIR=$(ECO_B_DIR)/synth \
+	  EQUIVALENCE_NETLIST=$(ECO_B_DIR)/7_final.v EQUIVALENCE_NAME=equivalence_patched
+
+equivalence-b-refused: $(ECO_B_DIR)/7_final.odb
+	$(MAKE) --no-print-directory equivalence-refused EQUIVALENCE_NETLIST=$(ECO_B_DIR)/7_final.v \
+	  EQUIVALENCE_NAME=equivalence_patched_a
+
+views-b: $(ECO_B_DIR)/7_final.odb $(ECO_B_DIR)/7_final.gds
+	$(MAKE) --no-print-directory slice-views VIEWS_DIR=$(ECO_B_DIR)/views VIEW_DB_DIR=$(ECO_B_DIR) VIEW_STAGE=7_final
+
+endif
