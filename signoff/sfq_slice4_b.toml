@@ -1,0 +1,142 @@
+# Sign-off configuration of revision B: the released layout with the metal-only patch
+include = "signoff/sfq_slice4.limits.toml"
+name = "sfq_slice4"
+design = "design_slice4_b.json"
+patience = 3
+
+[files]
+synth = "build/sfq_slice4/eco_b/synth/sfq_slice4.v"
+def = "build/sfq_slice4/eco_b/7_final.def"
+gds = "build/sfq_slice4/eco_b/7_final.gds"
+
+# The patch may change wires on the signal layers that it routes, and nothing else.
+[frozen]
+start = "build/sfq_slice4/pnr/6_final.def"
+keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline", "ports"]
+layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
+reason = "revision B is a metal-only change on the released base layers of revision A"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/sfq_slice4.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sfq_slice4.sdc"]
+
+# Ports: the drivers and loads that the constraints set. The shift-mode budgets repeat the locked function-mode ones,
+# because the constraints keep the same port delays in both modes.
+[[timing.port]]
+name = "enq_*"
+modes = ["shift"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = "crd_*"
+modes = ["shift"]
+input_ns = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+
+[[timing.port]]
+name = "dec_*"
+modes = ["shift"]
+input_ns = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# The scan ports get a fifth of their chain's period in the constraints, in both modes.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.18]
+output_ns = [0.0, 0.18]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# macros of the release-applied kit
+[[macro]]
+name = "fakeram7_128x64"
+lef = "build/kit/lef/fakeram7_128x64.lef"
+lib = { typical = "build/kit/lib/NLDM/fakeram7_128x64.lib" }
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "build/kit/lef/fakeregfile_128x64.lef"
+lib = { typical = "build/kit/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["models/fakeregfile_128x64.sv"]
+
+# outline, derived from this slice's netlist: 225.18 x 150.12 um at 63% starting utilization, 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 33805
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+
+# Inputs that the specification defines and the slice has no use for
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]",
+         "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]",
+         "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "HTRANS[0] only tells SEQ from NONSEQ, which the slave treats alike, and no register is wider than 16 bits"
+
+# clock domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_slice.u_core_rst_sync.sync_stage1", "u_slice.u_core_rst_sync.sync_stage2"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_slice.u_fab_rst_sync.sync_stage1", "u_slice.u_fab_rst_sync.sync_stage2"]
+modes = ["func"]
+reason = "fabric reset pin, asserted asynchronously and released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_slice.u_core_rst_sync.sync_stage2", "u_slice.u_fab_rst_sync.sync_stage2"]
+modes = ["func"]
+reason = "each domain's released reset enters the other domain only through a two-flop synchronizer in the register crossing"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_slice.u_cfg_sync.req_toggle", "u_slice.u_cfg_sync.ack_toggle", "u_slice.u_cfg_sync.core_busy"]
+reason = "request and acknowledge toggles of the register crossing, and the core's busy level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_slice.u_cfg_sync.held_write", "u_slice.u_cfg_sync.held_addr", "u_slice.u_cfg_sync.held_wdata"]
+to = ["u_slice.u_cfg_sync.core_write", "u_slice.u_cfg_sync.core_addr", "u_slice.u_cfg_sync.core_wdata"]
+reason = "held by the fabric half from its request until the acknowledge, and copied when the synchronized request toggle is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_slice.u_cfg_sync.answer_rdata", "u_slice.u_cfg_sync.answer_error"]
+to = ["u_slice.u_cfg_sync.fab_rdata_q", "u_slice.u_cfg_sync.fab_error_q"]
+reason = "held by the core half from its acknowledge, and copied when the synchronized acknowledge toggle is seen"
