@@ -36,3 +36,28 @@ equivalence-fault: synth
 	if $(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(SYNTH_DIR)/fault/$(TOP).v EQUIVALENCE_NAME=equivalence_fault; then \
 	    echo "equivalence-fault: the faulty netlist was proved equal"; exit 1; fi
 	@echo "equivalence-fault: passed, the faulty netlist was refused"
+
+# Refusals of a metal-only patch, register by register: the patched netlist against the released one, and the
+# released one with only the patch's AHB edits against the resynthesized netlist, so that the engines' change
+# alone differs. eqcheck names the first point that differs; each run must end NOT-EQUIVALENT (exit 1).
+REFUSAL_DIR ?= $(ECO_B_DIR)/synth
+paired_refusal = rm -rf $(REFUSAL_DIR)/$(1) && mkdir -p $(REFUSAL_DIR)/$(1) && \
+  for side in gold:$(2) net:$(3); do \
+    perl -0pe 's/^(module\s+$(TOP)\s*\((?:(?!\);).)*?)\s*,\s*scan_out\b/$$1/ms; s/^(\s*)output(\s+\[[^\]]*\])?\s+scan_out\s*;/$$1wire$$2 scan_out;/m' \
+      $${side\#*:} > $(REFUSAL_DIR)/$(1)/$${side%%:*}.v; done && \
+  sed -e "s|\['@WORK@/ref.v', '@WORK@/ref.v.boxes'\]|['@WORK@/gold.v']|" -e "s|\['@WORK@/net.v', '@WORK@/ref.v.boxes'\]|['@WORK@/net.v']|" \
+      -e "s|^mode: replace|registers: paired|" -e "/^hints:/d" -e "s|@WORK@|$(1)|g" -e "s|@TOP@|$(TOP)|g" \
+      -e "s|@THREADS@|$(THREADS)|" -e "s|@BUDGET@|$(EQCHECK_BUDGET)|" \
+      -e "s|@LIBS@|$(foreach lib,$(EQCHECK_LIBS),'$(lib)', )|" -e "s|, \]|]|" \
+      tools/eqcheck_job.yaml > $(REFUSAL_DIR)/$(1)/job.yaml && \
+  cd $(realpath $(REFUSAL_DIR)) && { eqcheck --config $(1)/job.yaml > $(1)/result.txt 2>&1; status=$$?; \
+    grep -h "Found difference\|points that differ\|Verdict" $(1)/result.txt; \
+    [ $$status -eq 1 ] || { echo "equivalence-refused: $(1) ended with exit $$status, not refused"; exit 1; }; }
+
+.PHONY: equivalence-refused
+equivalence-refused:
+	$(call paired_refusal,$(EQUIVALENCE_NAME)_released,$(PNR_DIR)/6_final.v,$(EQUIVALENCE_NETLIST))
+	python3 flow/eco_netlist.py $(PNR_DIR)/6_final.v $(ECO_B_DIR)/patch.txt $(REFUSAL_DIR)/ahb_edits_only.v \
+	  --leave-out 'g_engine'
+	$(call paired_refusal,$(EQUIVALENCE_NAME)_engines,$(ECO_B_DIR)/synth/$(TOP).v,$(REFUSAL_DIR)/ahb_edits_only.v)
+	@echo "equivalence-refused: passed, both netlists were refused"

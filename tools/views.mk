@@ -3,12 +3,15 @@
 PNR_DIR      ?= $(BUILD)/pnr
 SDC_FILE     ?= constraints/$(TOP).sdc
 VIEWS_DIR    ?= $(BUILD)/views
+# the database that the views are written from: the released layout, or an ECO's final stage
+VIEW_DB_DIR  ?= $(PNR_DIR)
+VIEW_STAGE   ?= 6_final
 VIEW_CORNERS := SS TT FF
 VIEW_MODES   := func shift
 VIEW_NAMES   := $(TOP).gds $(TOP).lef $(TOP).v $(TOP).spef $(foreach mode,$(VIEW_MODES),$(TOP)_$(mode).sdc) \
                 $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib)
 VIEW_FILES   := $(addprefix $(VIEWS_DIR)/,$(VIEW_NAMES))
-VIEW_INPUTS  := $(PNR_DIR)/6_final.odb flow/views.tcl flow/kit_files.tcl $(KIT)/kit.manifest $(SDC_FILE) \
+VIEW_INPUTS  := $(VIEW_DB_DIR)/$(VIEW_STAGE).odb flow/views.tcl flow/kit_files.tcl $(KIT)/kit.manifest $(SDC_FILE) \
                 $(wildcard constraints/*) /opt/signoff/sdc.tcl
 VIEW_SETTINGS := DESIGN_NAME PLATFORM_DIR ASAP7_USE_VT
 
@@ -19,7 +22,7 @@ $(VIEWS_DIR)/views.sum: $(VIEW_INPUTS) FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # $(call view_session,STEP,LOG,SETTINGS)
-view_session = VIEW_STEP=$(1) VIEWS_DIR=$(VIEWS_DIR) VIEWS_ODB=$(PNR_DIR)/6_final.odb $(3) \
+view_session = VIEW_STEP=$(1) VIEWS_DIR=$(VIEWS_DIR) VIEWS_ODB=$(VIEW_DB_DIR)/$(VIEW_STAGE).odb $(3) \
   /usr/bin/time -f '$(2): %e s, %M kB' -o $(VIEWS_DIR)/logs/$(2).time \
   $(PNR_TOOL) -exit -no_splash -threads $(THREADS) -log $(VIEWS_DIR)/logs/$(2).log flow/views.tcl \
   > /dev/null 2>&1 || { tail -20 $(VIEWS_DIR)/logs/$(2).log; exit 1; }; cat $(VIEWS_DIR)/logs/$(2).time
@@ -34,11 +37,11 @@ $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/views.sum $(VIEWS_DIR)/$(TOP).spef
 	$(call view_session,model,model_$*,VIEW_CORNER=$*)
 
 # The flow writes its netlist, without fill and tap cells, with the final database.
-$(VIEWS_DIR)/$(TOP).v: $(PNR_DIR)/6_final.odb
+$(VIEWS_DIR)/$(TOP).v: $(VIEW_DB_DIR)/$(VIEW_STAGE).odb
 	@mkdir -p $(@D)
-	cp $(PNR_DIR)/6_final.v $@
+	cp $(VIEW_DB_DIR)/$(VIEW_STAGE).v $@
 
-$(VIEWS_DIR)/$(TOP).gds: $(PNR_DIR)/6_final.gds
+$(VIEWS_DIR)/$(TOP).gds: $(VIEW_DB_DIR)/$(VIEW_STAGE).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
