@@ -1,0 +1,699 @@
+#!/usr/bin/env python3
+# Metal-only patch: the logic that the start layout needs to match a resynthesized netlist, on spare gates
+
+import argparse
+import gzip
+import math
+import random
+import re
+import sys
+from collections import defaultdict
+
+
+def fail(message):
+    print(f"eco-patch: FAIL: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+# cell functions from Liberty
+
+def read_liberty(paths):
+    cells = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        for match in re.finditer(r"\bcell\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)\s*\{", text):
+            name = match.group(1)
+            if name in cells:
+                continue
+            body = block_body(text, match.end() - 1)
+            cell = {"inputs": [], "outputs": {}, "kind": "comb"}
+            if re.search(r"\bff\s*\(", body) or re.search(r"\blatch\s*\(", body):
+                cell["kind"] = "seq"
+            if "clock_gating_integrated_cell" in body:
+                cell["kind"] = "icg"
+            if re.search(r"\bmemory\s*\(", body) or name.startswith("fake"):
+                cell["kind"] = "macro"
+            for pin in re.finditer(r"\bpin\s*\(\s*\"?([A-Za-z0-9_\[\]]+)\"?\s*\)\s*\{", body):
+                pin_body = block_body(body, pin.end() - 1)
+                direction = re.search(r"direction\s*:\s*\"?(\w+)", pin_body)
+                function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", pin_body)
+                if not direction:
+                    continue
+                if direction.group(1) == "input":
+                    cell["inputs"].append(pin.group(1))
+                elif direction.group(1) == "output":
+                    cell["outputs"][pin.group(1)] = function.group(1) if function else None
+            for bus in re.finditer(r"\bbus\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)\s*\{", body):
+                bus_body = block_body(body, bus.end() - 1)
+                direction = re.search(r"direction\s*:\s*\"?(\w+)", bus_body)
+                if direction and direction.group(1) == "output":
+                    cell["outputs"][bus.group(1) + "[]"] = None
+            cells[name] = cell
+    return cells
+
+
+def block_body(text, open_brace):
+    depth = 0
+    for brace in BRACE.finditer(text, open_brace):
+        depth += 1 if brace.group() == "{" else -1
+        if depth == 0:
+            return text[open_brace + 1:brace.start()]
+    fail("unbalanced braces in a Liberty file")
+
+
+BRACE = re.compile(r"[{}]")
+
+
+def compile_function(function, inputs):
+    if function.strip() in ("1", "(1)"):
+        return lambda v, mask: mask
+    expression = function.replace("*", " & ").replace("+", " | ").replace("!", " ~ ")
+    for token in re.findall(r"[A-Za-z_][A-Za-z0-9_]*", expression):
+        if token not in inputs:
+            fail(f"function '{function}' names {token}, which is no input")
+    expression = re.sub(r"\b([A-Za-z_][A-Za-z0-9_]*)\b", r"v['\1']", expression)
+    return eval(f"lambda v, mask: ({expression}) & mask")
+
+
+# gate-level Verilog, flat
+
+def read_netlist(path):
+    with open(path) as handle:
+        text = handle.read()
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", "", text)
+    ports = {}
+    for direction, width, names in re.findall(r"^\s*(input|output|inout)\s+(\[\d+:\d+\])?\s*([^;]+);", text, flags=re.M):
+        for name in names.split(","):
+            name = name.strip()
+            if width:
+                high, low = map(int, width[1:-1].split(":"))
+                for bit in range(min(high, low), max(high, low) + 1):
+                    ports[f"{name}[{bit}]"] = direction
+            else:
+                ports[name] = direction
+    instances = {}
+    token = r"(\\\S+\s|[A-Za-z_][A-Za-z0-9_$]*)"
+    for match in re.finditer(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+" + token + r"\s*\((.*?)\);", text, flags=re.M | re.S):
+        master, name, body = match.group(1), plain(match.group(2)), match.group(3)
+        if master in ("module", "input", "output", "wire", "inout"):
+            continue
+        pins = {}
+        for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)?\s*\)", body):
+            if net:
+                pins[pin] = plain(net)
+        instances[name] = (master, pins)
+    return ports, instances
+
+
+def plain(name):
+    name = name.strip()
+    return name[1:] if name.startswith("\\") else name
+
+
+class Design:
+    def __init__(self, ports, instances, cells, skip_ports=()):
+        self.ports, self.instances = ports, instances
+        self.cells = cells
+        self.driver = {}
+        self.sinks = defaultdict(list)
+        self.registers = {}
+        self.gates = {}
+        self.endpoints = {}
+        for name, (master, pins) in self.instances.items():
+            if master not in cells:
+                if master.startswith(("TAPCELL", "FILLER", "DECAP")):
+                    continue
+                fail(f"no Liberty cell {master} for {name}")
+            cell = cells[master]
+            for pin, net in pins.items():
+                if pin in cell["outputs"] or re.sub(r"\[\d+\]$", "[]", pin) in cell["outputs"]:
+                    self.driver[net] = (name, pin)
+                else:
+                    self.sinks[net].append((name, pin))
+            if cell["kind"] == "seq":
+                self.registers[name] = pins
+                self.endpoints[("D", name)] = pins.get("D")
+            elif cell["kind"] == "icg":
+                self.endpoints[("ENA", name)] = pins.get("ENA")
+            elif cell["kind"] == "comb":
+                self.gates[name] = (master, pins)
+        for port, direction in self.ports.items():
+            if direction == "output" and not any(re.fullmatch(pattern, port) for pattern in skip_ports):
+                self.endpoints[("port", port)] = port
+        self.order = self.topological_order()
+        self.position = {name: index for index, name in enumerate(self.order)}
+
+    def topological_order(self):
+        indegree = {}
+        for name, (master, pins) in self.gates.items():
+            indegree[name] = sum(1 for pin in self.cells[master]["inputs"] if pins.get(pin) in self.driver
+                                 and self.driver[pins[pin]][0] in self.gates)
+        ready = [name for name, count in indegree.items() if count == 0]
+        order = []
+        while ready:
+            name = ready.pop()
+            order.append(name)
+            master, pins = self.gates[name]
+            for pin in self.cells[master]["outputs"]:
+                for sink, _ in self.sinks.get(pins.get(pin), []):
+                    if sink in indegree:
+                        indegree[sink] -= 1
+                        if indegree[sink] == 0:
+                            ready.append(sink)
+        if len(order) != len(self.gates):
+            fail("combinational loop in the netlist")
+        return order
+
+
+# stimulus: every register, input port and macro output is a variable named alike in both designs
+
+def group_of(name):
+    name = re.sub(r"\$_.*$", "", name)
+    return re.sub(r"\[\d+\]$", "", name)
+
+
+class Stimulus:
+    def __init__(self, seed, width):
+        self.seed = seed
+        self.width = width
+        self.mask = (1 << width) - 1
+        self.values = {}
+        self.groups = {}
+
+    def group_modes(self, group, size):
+        if group not in self.groups:
+            rng = random.Random(f"{self.seed}:group:{group}")
+            choice = [rng.getrandbits(self.width) for _ in range(3)]
+            zero = choice[0] & choice[1]
+            one = choice[0] & ~choice[1] & choice[2] & self.mask
+            sparse = ~choice[0] & choice[1] & self.mask
+            self.groups[group] = (zero, one, sparse)
+        return self.groups[group]
+
+    def value(self, name, size_hint=32):
+        if name not in self.values:
+            rng = random.Random(f"{self.seed}:{name}")
+            zero, one, sparse = self.group_modes(group_of(name), size_hint)
+            dense = rng.getrandbits(self.width)
+            thin = self.mask
+            for _ in range(max(1, int(math.log2(max(2, size_hint))))):
+                thin &= rng.getrandbits(self.width)
+            value = (dense & ~zero & ~one & ~sparse) | one | (thin & sparse)
+            self.values[name] = value & self.mask
+        return self.values[name]
+
+
+def simulate(design, stimulus, group_sizes, forced=None):
+    mask = stimulus.mask
+    value = {}
+    for port, direction in design.ports.items():
+        if direction == "input":
+            value[port] = 0 if port.startswith("scan_en") else stimulus.value(port, group_sizes[group_of(port)])
+    for name, (master, pins) in design.instances.items():
+        cell = design.cells.get(master)
+        if cell is None:
+            continue
+        if cell["kind"] == "seq":
+            state = stimulus.value(name, group_sizes[group_of(name)])
+            for pin, net in pins.items():
+                if pin == "QN":
+                    value[net] = ~state & mask
+                elif pin == "Q":
+                    value[net] = state
+        elif cell["kind"] in ("macro", "icg"):
+            for pin, net in pins.items():
+                if pin in cell["outputs"] or re.sub(r"\[\d+\]$", "[]", pin) in cell["outputs"]:
+                    value[net] = stimulus.value(f"{name}/{pin}", 2)
+    if forced:
+        value.update(forced.get("nets", {}))
+    pin_override = forced.get("pins", {}) if forced else {}
+    for name in design.order:
+        master, pins = design.gates[name]
+        cell = design.cells[master]
+        inputs = {}
+        for pin in cell["inputs"]:
+            if (name, pin) in pin_override:
+                inputs[pin] = pin_override[(name, pin)]
+            else:
+                inputs[pin] = value.get(pins.get(pin), 0)
+        for pin, function in cell["outputs"].items():
+            net = pins.get(pin)
+            if net is None:
+                continue
+            if forced and net in forced.get("nets", {}):
+                continue
+            value[net] = cell["compiled"][pin](inputs, mask) if function is not None else 0
+    return value
+
+
+def endpoint_values(design, value):
+    result = {}
+    for key, net in design.endpoints.items():
+        result[key] = value.get(net, 0) if net else 0
+    return result
+
+
+# fan-in and fan-out cones inside the logic
+
+def fanin_nets(design, nets, limit=20000):
+    seen = set()
+    stack = list(nets)
+    while stack and len(seen) < limit:
+        net = stack.pop()
+        if net in seen or net is None:
+            continue
+        seen.add(net)
+        driver = design.driver.get(net)
+        if driver and driver[0] in design.gates:
+            master, pins = design.gates[driver[0]]
+            for pin in design.cells[master]["inputs"]:
+                stack.append(pins.get(pin))
+    return seen
+
+
+def downstream(design, net, sink=None):
+    gates = set()
+    stack = [sink] if sink else [gate for gate, _ in design.sinks.get(net, [])]
+    while stack:
+        gate = stack.pop()
+        if gate in gates or gate not in design.gates:
+            continue
+        gates.add(gate)
+        master, pins = design.gates[gate]
+        for pin in design.cells[master]["outputs"]:
+            for next_gate, _ in design.sinks.get(pins.get(pin), []):
+                stack.append(next_gate)
+    return gates
+
+
+def cone_simulate(design, base, gates, mask, net=None, net_value=None, pin=None, pin_value=None):
+    value = dict()
+    if net is not None:
+        value[net] = net_value
+    for name in sorted(gates, key=design.position.get):
+        master, pins = design.gates[name]
+        cell = design.cells[master]
+        inputs = {}
+        for input_pin in cell["inputs"]:
+            if pin is not None and (name, input_pin) == pin:
+                inputs[input_pin] = pin_value
+            else:
+                source = pins.get(input_pin)
+                inputs[input_pin] = value[source] if source in value else base.get(source, 0)
+        for output_pin, function in cell["outputs"].items():
+            output = pins.get(output_pin)
+            if output is not None:
+                value[output] = cell["compiled"][output_pin](inputs, mask) if function is not None else 0
+    return value
+
+
+# spare-gate functions that the patch may use; each maps to one spare cell and its pins
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--start", required=True, help="netlist of the start layout")
+    parser.add_argument("--start-def", required=True, help="DEF of the start layout")
+    parser.add_argument("--target", required=True, help="resynthesized netlist of the new RTL")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--patch", required=True)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--width", type=int, default=16384)
+    parser.add_argument("--rounds", type=int, default=4)
+    args = parser.parse_args()
+
+    cells = read_liberty(args.liberty)
+    for name, cell in cells.items():
+        cell["compiled"] = {pin: compile_function(function, cell["inputs"])
+                            for pin, function in cell["outputs"].items()
+                            if function is not None and cell["kind"] == "comb"}
+    # Scan outputs are stitched after synthesis, so the resynthesized netlist has none to compare.
+    skip_ports = [r"scan_out.*"]
+    start_ports, start_instances = read_netlist(args.start)
+    start = Design(start_ports, start_instances, cells, skip_ports)
+    target = Design(*read_netlist(args.target), cells, skip_ports)
+    report = open(args.report, "w")
+
+    def say(line):
+        print(line)
+        report.write(line + "\n")
+
+    # registers and ports that both designs share
+    shared = set(start.endpoints) & set(target.endpoints)
+    only_start = sorted(key for key in start.endpoints if key not in target.endpoints
+                        and not key[1].startswith("spare_"))
+    only_target = sorted(key for key in target.endpoints if key not in start.endpoints)
+    say(f"eco-patch: {len(start.registers)} registers in the start, {len(target.registers)} in the target, "
+        f"{len(shared)} endpoints shared, {len(only_start)} in the start only, {len(only_target)} in the target only")
+    for key in (only_start + only_target)[:20]:
+        say(f"eco-patch: endpoint in one design only: {key[0]} {key[1]}")
+
+    group_sizes = defaultdict(int)
+    for name in list(start.registers) + list(start.ports):
+        group_sizes[group_of(name)] += 1
+
+    # Stimulus rounds: the first finds the changed endpoints and the patch, and the others, on other seeds,
+    # must agree with every patch that it finds.
+    rounds = []
+    for index in range(args.rounds):
+        stimulus = Stimulus(f"{args.seed}:{index}", args.width)
+        start_value = simulate(start, stimulus, group_sizes)
+        target_ends = endpoint_values(target, simulate(target, stimulus, group_sizes))
+        rounds.append((stimulus.mask, start_value, target_ends))
+    mask, start_value, target_ends = rounds[0]
+
+    # endpoints whose function differs
+    changed = []
+    for key in sorted(shared):
+        net = start.endpoints[key]
+        differing = sum(((value.get(net, 0) ^ ends[key]) & round_mask).bit_count()
+                        for round_mask, value, ends in rounds)
+        if differing:
+            changed.append(key)
+            say(f"eco-patch: differs: {key[0]} {key[1]} on {differing} of {args.rounds * args.width} patterns")
+    say(f"eco-patch: {len(changed)} endpoints differ")
+    if not changed:
+        fail("no endpoint differs, so there is nothing to patch")
+
+    def care_sets(point, round_index, base=None):
+        net, sink, gates, affected = point
+        round_mask, value_base, ends = rounds[round_index]
+        value_base = base if base is not None else value_base
+        allowed = []
+        for forced in (0, round_mask):
+            if sink is None:
+                value = cone_simulate(start, value_base, gates, round_mask, net=net, net_value=forced)
+            else:
+                value = cone_simulate(start, value_base, gates, round_mask, pin=sink, pin_value=forced)
+            good = round_mask
+            for key in affected:
+                end_net = start.endpoints[key]
+                end_value = value.get(end_net, value_base.get(end_net, 0))
+                want = ends[key] if key in ends else value_base.get(end_net, 0)
+                good &= ~(end_value ^ want) & round_mask
+            allowed.append(good)
+        if (allowed[0] | allowed[1]) != round_mask:
+            return None
+        return allowed[1] & ~allowed[0] & round_mask, allowed[0] & ~allowed[1] & round_mask
+
+    # A fix joins the old signal of a point to up to three existing nets, some inverted:
+    # "or": old | (a & b & c), on OR2, AO21 or AO32; "and": old & (a | b | c), on AND2, OA211 or OA331;
+    # "net": the point takes an existing net, with no gate.
+    def operand_value(operand, value_base, round_mask):
+        net, inverted = operand
+        value = value_base.get(net, 0)
+        return ~value & round_mask if inverted else value
+
+    def fixed_value(fix, value_base, round_mask, old):
+        kind, operands = fix
+        values = [operand_value(operand, value_base, round_mask) for operand in operands]
+        if kind == "net":
+            return values[0]
+        if kind == "or":
+            term = round_mask
+            for value in values:
+                term &= value
+            return old | term
+        term = 0
+        for value in values:
+            term |= value
+        return old & term
+
+    # logic levels behind each net, from registers, ports and macros, and ahead of it to the nearest register
+    depth = defaultdict(int)
+    for name in start.order:
+        master, pins = start.gates[name]
+        cell = start.cells[master]
+        level = 1 + max([depth[pins.get(pin)] for pin in cell["inputs"] if pins.get(pin)] or [0])
+        for pin in cell["outputs"]:
+            if pins.get(pin):
+                depth[pins[pin]] = level
+    ahead = defaultdict(int)
+    for name in reversed(start.order):
+        master, pins = start.gates[name]
+        cell = start.cells[master]
+        level = 1 + max([ahead[pins.get(pin)] for pin in cell["outputs"] if pins.get(pin)] or [0])
+        for pin in cell["inputs"]:
+            if pins.get(pin):
+                ahead[pins[pin]] = max(ahead[pins[pin]], level)
+    operands_by_depth = sorted((net for net in start.driver if net in start_value), key=lambda net: (depth[net], net))
+    depth_limits = (2, 4, 6, 8, 10, 14, 20, 1000)
+
+    def find_fix(point, care):
+        net, sink, gates, affected = point
+        on, off = care
+        old = start_value.get(net, 0)
+        reached = point_reach[id(point)]
+        for limit in depth_limits:
+            pool = [other for other in operands_by_depth if depth[other] <= limit]
+            pool = [other for other in pool if other != net and other not in reached]
+            for other in pool:
+                value = start_value[other]
+                if on & ~value == 0 and off & value == 0:
+                    return ("net", [(other, False)]), depth[other]
+            best = None
+            for kind in ("or", "and"):
+                if kind == "or":
+                    if off & old:
+                        continue
+                    need, avoid = on & ~old, off
+                else:
+                    if on & ~old:
+                        continue
+                    need, avoid = on, off & old
+                operands = []
+                term = mask if kind == "or" else 0
+                for _ in range(3):
+                    if kind == "or" and term & avoid == 0 or kind == "and" and term & need == need:
+                        break
+                    choice = None
+                    for other in pool:
+                        for inverted in (False, True):
+                            if inverted and any(flag for _, flag in operands):
+                                continue
+                            value = start_value[other]
+                            value = ~value & mask if inverted else value
+                            if kind == "or":
+                                if need & ~value:
+                                    continue
+                                score = (term & value & avoid).bit_count()
+                            else:
+                                if value & avoid:
+                                    continue
+                                score = -((term | value) & need).bit_count()
+                            if choice is None or score < choice[0]:
+                                choice = (score, other, inverted)
+                    if choice is None:
+                        break
+                    operands.append((choice[1], choice[2]))
+                    value = start_value[choice[1]]
+                    value = ~value & mask if choice[2] else value
+                    term = term & value if kind == "or" else term | value
+                done = term & avoid == 0 if kind == "or" else term & need == need
+                if operands and done:
+                    fix = (kind, operands)
+                    if all(validates(point, fix, index) for index in range(1, args.rounds)):
+                        levels = max(depth[other] + (1 if inverted else 0) for other, inverted in operands)
+                        if best is None or (len(operands), levels) < (len(best[0][1]), best[1]):
+                            best = (fix, levels)
+            if best:
+                return best
+        return None
+
+    def validates(point, fix, index):
+        care = care_sets(point, index)
+        if care is None:
+            return False
+        round_mask, value_base, _ = rounds[index]
+        result = fixed_value(fix, value_base, round_mask, value_base.get(point[0], 0))
+        return not (care[0] & ~result or care[1] & result)
+
+    # feasible rectification points for each group of endpoints that share logic
+    groups = defaultdict(list)
+    for key in changed:
+        groups[re.match(r"((?:u_slice\.)?(?:g_engine\[\d+\]|[^.]+))", key[1]).group(1)].append(key)
+
+    endpoints_of = defaultdict(list)
+    for key, end_net in start.endpoints.items():
+        if end_net:
+            endpoints_of[end_net].append(key)
+
+    patches = []
+    point_reach = {}
+    for group, keys in sorted(groups.items()):
+        key_set = set(keys)
+        end_nets = [start.endpoints[key] for key in keys]
+        cone = fanin_nets(start, end_nets)
+        candidates = []
+        for net in cone:
+            if net in start.driver and start.driver[net][0] in start.gates:
+                candidates.append((net, None))
+            for sink in start.sinks.get(net, []):
+                if sink[0] in start.gates and any(start.gates[sink[0]][1].get(pin) in cone
+                                                  for pin in start.cells[start.gates[sink[0]][0]]["outputs"]):
+                    candidates.append((net, sink))
+        feasible = []
+        for net, sink in sorted(candidates, key=lambda item: (item[0], str(item[1]))):
+            gates = downstream(start, net, sink[0] if sink else None)
+            reached = set()
+            for gate in gates:
+                master, pins = start.gates[gate]
+                for pin in start.cells[master]["outputs"]:
+                    reached.add(pins.get(pin))
+            affected = [key for end_net in reached | ({net} if sink is None else set())
+                        for key in endpoints_of.get(end_net, ())]
+            fixed = key_set & set(affected)
+            if not fixed or (set(affected) & set(changed)) - key_set:
+                continue
+            point = (net, sink, gates, affected)
+            care = care_sets(point, 0)
+            if care:
+                point_reach[id(point)] = reached
+                after = (1 + max(ahead[start.gates[sink[0]][1].get(pin)] for pin in
+                                 start.cells[start.gates[sink[0]][0]]["outputs"])) if sink else ahead[net]
+                feasible.append((point, care, frozenset(fixed), reached, after))
+        say(f"eco-patch: {group}: {len(keys)} endpoints, {len(cone)} nets in their cone, "
+            f"{len(candidates)} candidate points, {len(feasible)} feasible")
+
+        # Covers of the group by one point, or by two whose logic does not meet, judged by the logic levels of
+        # the longest path that the patch makes: operand, spare gate and the levels ahead of the point. The
+        # cover with the fewest levels wins, so that the change adds as little delay as it can.
+        covers = [(entry,) for entry in feasible if entry[2] == key_set]
+        by_fixed = defaultdict(list)
+        for entry in feasible:
+            by_fixed[entry[2]].append(entry)
+        for first_set, firsts in by_fixed.items():
+            rest = key_set - first_set
+            if not rest or first_set == key_set:
+                continue
+            for second in by_fixed.get(frozenset(rest), []):
+                for first in firsts:
+                    if (first[0][0] in second[3] or second[0][0] in first[3] or first[3] & second[3]
+                            or set(first[0][3]) & set(second[0][3])):
+                        continue
+                    covers.append((first, second))
+        fixes = {}
+
+        def fix_of(entry):
+            if id(entry) not in fixes:
+                fixes[id(entry)] = find_fix(entry[0], entry[1])
+            return fixes[id(entry)]
+
+        def bound(cover):
+            return max(entry[4] for entry in cover)
+
+        best = None
+        for cover in sorted(covers, key=lambda cover: (bound(cover), len(cover))):
+            if best and bound(cover) > best[0]:
+                break
+            found = [fix_of(entry) for entry in cover]
+            if not all(found):
+                continue
+            levels = max(fix[1] + (0 if fix[0][0] == "net" else 1) + entry[4] for fix, entry in zip(found, cover))
+            gates = sum(0 if fix[0][0] == "net" else 1 + any(flag for _, flag in fix[0][1]) for fix in found)
+            if best is None or (levels, gates) < (best[0], best[1]):
+                best = (levels, gates, cover, found)
+        if not best:
+            fail(f"{group}: no cover of one or two points takes a patch of up to three existing nets")
+        say(f"eco-patch: {group}: {len(covers)} covers; the chosen one makes paths of {best[0]} logic levels "
+            f"with {best[1]} spare gates")
+        chosen = [(entry[0], sorted(entry[2]), found[0], found[1] + entry[4]) for entry, found in zip(best[2], best[3])]
+
+        for point, fixed_keys, fix, levels in chosen:
+            patches.append((group, fixed_keys, point[0], point[1], (fix, levels), len(point[3])))
+
+    # spare clusters of the start layout, and places of the cells that the patch joins
+    places = {}
+    masters = {}
+    with open(args.start_def) as handle:
+        for line in handle:
+            match = re.match(r"\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+            if match:
+                name = match.group(1).replace("\\", "")
+                places[name] = (int(match.group(3)), int(match.group(4)))
+                masters[name] = match.group(2)
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", open(args.start_def).read(4000)).group(1))
+    free = defaultdict(list)
+    for name in places:
+        match = re.match(r"(spare_.*_\d+_\d+)_([A-Z0-9]+)$", name)
+        if match and match.group(2) != "tie":
+            free[match.group(2)].append((name, match.group(1)))
+
+    # spare cell and pins of each fix: the operands first, the old signal on the remaining inputs
+    cells_of = {("or", 1): ("OR2", ["B"], ["A"]), ("or", 2): ("AO21", ["A1", "A2"], ["B"]),
+                ("or", 3): ("AO32", ["A1", "A2", "A3"], ["B1", "B2"]),
+                ("and", 1): ("AND2", ["B"], ["A"]), ("and", 2): ("OA211", ["A1", "A2"], ["B", "C"]),
+                ("and", 3): ("OA331", ["A1", "A2", "A3"], ["B1", "B2", "B3", "C"])}
+
+    patch = open(args.patch, "w")
+    patch.write("# metal-only patch, written by flow/eco_patch.py from the start layout and the resynthesized netlist\n")
+    for group, keys, net, sink, (fix, levels), affected in patches:
+        kind, operands = fix
+        where = f"{net} at {sink[0]}/{sink[1]}" if sink else f"net {net}"
+        registers = sorted({group_of(key[1]) for key in keys})
+        patch.write(f"# {group}: {len(keys)} endpoints, of {' '.join(registers)}\n")
+        moved = [sink] if sink else list(start.sinks.get(net, []))
+        names = " ".join(("!" if inverted else "") + other for other, inverted in operands)
+        if kind == "net":
+            say(f"eco-patch: {group}: {where} takes the existing net {names}, no spare gate; "
+                f"{len(keys)} endpoints behind it")
+            for gate, pin in moved:
+                patch.write(f"connect {escape(gate)} {pin} {escape(operands[0][0])}\n")
+            continue
+
+        # the nearest cluster that still has every spare the fix needs
+        form, operand_pins, old_pins = cells_of[(kind, len(operands))]
+        kinds = [form] + (["INV"] if any(inverted for _, inverted in operands) else [])
+        driver = start.driver.get(net)
+        joined = [driver[0]] if driver else []
+        joined += [gate for gate, _ in moved]
+        joined += [start.driver[other][0] for other, _ in operands if other in start.driver]
+        points = [places[name] for name in joined if name in places]
+        x = sum(point[0] for point in points) / len(points)
+        y = sum(point[1] for point in points) / len(points)
+        clusters = sorted({cluster for _, cluster in free[form]},
+                          key=lambda cluster: math.hypot(places[f"{cluster}_{form}"][0] - x,
+                                                         places[f"{cluster}_{form}"][1] - y))
+        clusters = [cluster for cluster in clusters
+                    if all((f"{cluster}_{kind_name}", cluster) in free[kind_name] for kind_name in kinds)]
+        if not clusters:
+            fail(f"{group}: no cluster has a free {' and '.join(kinds)}")
+        cluster = clusters[0]
+        gate = f"{cluster}_{form}"
+        for kind_name in kinds:
+            free[kind_name].remove((f"{cluster}_{kind_name}", cluster))
+        distance = math.hypot(places[gate][0] - x, places[gate][1] - y) / units
+        new_net = f"eco_b_{gate}"
+        say(f"eco-patch: {group}: {where} becomes {form} of the old signal and {names}, on cluster {cluster}, "
+            f"{distance:.1f} um from the centre of the {len(points)} cells it joins; {len(keys)} endpoints "
+            f"behind it, paths of {levels + 1} levels to it")
+        sources = []
+        for other, inverted in operands:
+            if inverted:
+                inverter = f"{cluster}_INV"
+                patch.write(f"use {escape(inverter)}\n")
+                patch.write(f"connect {escape(inverter)} A {escape(other)}\n")
+                patch.write(f"connect {escape(inverter)} Y eco_b_{escape(inverter)}\n")
+                sources.append(f"eco_b_{inverter}")
+            else:
+                sources.append(other)
+        patch.write(f"use {escape(gate)}\n")
+        for pin, source in zip(operand_pins, sources):
+            patch.write(f"connect {escape(gate)} {pin} {escape(source)}\n")
+        for pin in old_pins:
+            patch.write(f"connect {escape(gate)} {pin} {escape(net)}\n")
+        patch.write(f"connect {escape(gate)} Y {escape(new_net)}\n")
+        for moved_gate, pin in moved:
+            patch.write(f"connect {escape(moved_gate)} {pin} {escape(new_net)}\n")
+    patch.close()
+    report.close()
+
+
+def escape(name):
+    return re.sub(r"([\[\]])", r"\\\1", name)
+
+
+if __name__ == "__main__":
+    main()
