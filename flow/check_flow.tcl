@@ -1,7 +1,10 @@
 # Holds the flow's last stage to clean routing and met timing, unless signoff/pending lists the miss
-# usage: tclsh flow/check_flow.tcl FINAL_LOG ROUTE_LOG ECO_LOG PENDING
+# usage: tclsh flow/check_flow.tcl FINAL_LOG ROUTE_LOG ECO_LOG PENDING [KEY_PREFIX]
 
-lassign $argv final_log route_log eco_log pending_file
+lassign $argv final_log route_log eco_log pending_file prefix
+if {$prefix eq ""} {
+    set prefix flow
+}
 
 proc read_file {path} {
     if {![file readable $path]} {
@@ -62,9 +65,9 @@ if {[regexp -line {^eco: nothing to repair} $eco_text]} {
 }
 
 set failures 0
-foreach {key value bad} [list flow_setup_slack $setup [expr {$setup < 0}] \
-                             flow_hold_slack $hold [expr {$hold < 0}] \
-                             flow_router_drc $violations [expr {$violations > 0}]] {
+foreach {key value bad} [list ${prefix}_setup_slack $setup [expr {$setup < 0}] \
+                             ${prefix}_hold_slack $hold [expr {$hold < 0}] \
+                             ${prefix}_router_drc $violations [expr {$violations > 0}]] {
     if {!$bad} {
         puts "check-flow: PASS: $key $value"
     } elseif {$key in $pending} {

@@ -51,7 +51,11 @@ $(ECO_B_DIR)/patch.txt: flow/eco_patch.py $(PNR_DIR)/6_final.odb $(ECO_B_DIR)/sy
 	mv $@.new $@
 
 # checks of the patched layout
-.PHONY: frozen-b equivalence-b equivalence-b-refused views-b
+.PHONY: check-flow-b frozen-b equivalence-b equivalence-b-refused views-b
+check-flow-b: $(ECO_B_DIR)/7_final.odb
+	tclsh flow/check_flow.tcl $(ECO_B_DIR)/7_3_final.log $(ECO_B_DIR)/7_2_route.log $(ECO_B_DIR)/7_2_route.log \
+	  signoff/pending eco_$(TOP)
+
 frozen-b: $(ECO_B_DIR)/7_final.odb
 	signoff run signoff/$(TOP)_b.toml --only frozen --out $(ECO_B_DIR)/signoff_frozen
 
