@@ -9,11 +9,11 @@ synth = "build/sfq_slice4/eco_b/synth/sfq_slice4.v"
 def = "build/sfq_slice4/eco_b/7_final.def"
 gds = "build/sfq_slice4/eco_b/7_final.gds"
 
-# The patch may change wires on the signal layers that it routes, and nothing else.
+# The patch's wires reach M7 here, so the supply layers M8 and M9 and their vias are what stays as released.
 [frozen]
 start = "build/sfq_slice4/pnr/6_final.def"
 keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline", "ports"]
-layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
+layers = ["M8", "M9", "V7", "V8"]
 reason = "revision B is a metal-only change on the released base layers of revision A"
 
 # modes
