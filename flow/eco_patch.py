@@ -319,6 +319,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--patch", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--timing", required=True, help="setup slack and arrival of each pin of the start layout")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--width", type=int, default=16384)
     parser.add_argument("--rounds", type=int, default=4)
@@ -421,38 +422,52 @@ def main():
             term |= value
         return old & term
 
-    # logic levels behind each net, from registers, ports and macros, and ahead of it to the nearest register
-    depth = defaultdict(int)
-    for name in start.order:
-        master, pins = start.gates[name]
-        cell = start.cells[master]
-        level = 1 + max([depth[pins.get(pin)] for pin in cell["inputs"] if pins.get(pin)] or [0])
-        for pin in cell["outputs"]:
-            if pins.get(pin):
-                depth[pins[pin]] = level
-    ahead = defaultdict(int)
-    for name in reversed(start.order):
-        master, pins = start.gates[name]
-        cell = start.cells[master]
-        level = 1 + max([ahead[pins.get(pin)] for pin in cell["outputs"] if pins.get(pin)] or [0])
-        for pin in cell["inputs"]:
-            if pins.get(pin):
-                ahead[pins[pin]] = max(ahead[pins[pin]], level)
-    operands_by_depth = sorted((net for net in start.driver if net in start_value), key=lambda net: (depth[net], net))
-    depth_limits = (2, 4, 6, 8, 10, 14, 20, 1000)
+    # Timing of the start layout at the slow corner: a fix's estimated slack is the time required at its point
+    # less the arrival of its latest operand and the delay of its spare gates.
+    pin_timing = {}
+    with open(args.timing) as handle:
+        for line in handle:
+            pin, slack, arrival = line.rstrip("\n").split("\t")
+            pin_timing[pin] = (float(slack), float(arrival))
+
+    def arrival_of(net):
+        driver = start.driver.get(net)
+        if driver is None:
+            return 0.0
+        return pin_timing.get(f"{driver[0]}/{driver[1]}", (0.0, 0.0))[1]
+
+    def required_at(net, sink):
+        if sink:
+            slack, arrival = pin_timing.get(f"{sink[0]}/{sink[1]}", (1e9, 0.0))
+        else:
+            driver = start.driver.get(net)
+            slack, arrival = pin_timing.get(f"{driver[0]}/{driver[1]}", (1e9, 0.0))
+        return slack + arrival
+
+    gate_ps = 45.0
+    inverter_ps = 25.0
+    wire_ps = 10.0
+
+    def fix_arrival(fix):
+        kind, operands = fix
+        latest = max(arrival_of(other) + (inverter_ps if inverted else 0.0) for other, inverted in operands)
+        return latest + wire_ps + (0.0 if kind == "net" else gate_ps)
+
+    operands_by_arrival = sorted((net for net in start.driver if net in start_value), key=lambda net: (arrival_of(net), net))
+    arrival_limits = (350, 400, 450, 500, 550, 600, 650, 700, 800, 1e9)
 
     def find_fix(point, care):
         net, sink, gates, affected = point
         on, off = care
         old = start_value.get(net, 0)
         reached = point_reach[id(point)]
-        for limit in depth_limits:
-            pool = [other for other in operands_by_depth if depth[other] <= limit]
+        for limit in arrival_limits:
+            pool = [other for other in operands_by_arrival if arrival_of(other) <= limit]
             pool = [other for other in pool if other != net and other not in reached]
             for other in pool:
                 value = start_value[other]
                 if on & ~value == 0 and off & value == 0:
-                    return ("net", [(other, False)]), depth[other]
+                    return ("net", [(other, False)]), fix_arrival(("net", [(other, False)]))
             best = None
             for kind in ("or", "and"):
                 if kind == "or":
@@ -495,7 +510,7 @@ def main():
                 if operands and done:
                     fix = (kind, operands)
                     if all(validates(point, fix, index) for index in range(1, args.rounds)):
-                        levels = max(depth[other] + (1 if inverted else 0) for other, inverted in operands)
+                        levels = fix_arrival(fix)
                         if best is None or (len(operands), levels) < (len(best[0][1]), best[1]):
                             best = (fix, levels)
             if best:
@@ -551,15 +566,13 @@ def main():
             care = care_sets(point, 0)
             if care:
                 point_reach[id(point)] = reached
-                after = (1 + max(ahead[start.gates[sink[0]][1].get(pin)] for pin in
-                                 start.cells[start.gates[sink[0]][0]]["outputs"])) if sink else ahead[net]
-                feasible.append((point, care, frozenset(fixed), reached, after))
+                feasible.append((point, care, frozenset(fixed), reached, required_at(net, sink)))
         say(f"eco-patch: {group}: {len(keys)} endpoints, {len(cone)} nets in their cone, "
             f"{len(candidates)} candidate points, {len(feasible)} feasible")
 
-        # Covers of the group by one point, or by two whose logic does not meet, judged by the logic levels of
-        # the longest path that the patch makes: operand, spare gate and the levels ahead of the point. The
-        # cover with the fewest levels wins, so that the change adds as little delay as it can.
+        # Covers of the group by one point, or by two whose logic does not meet, judged by the estimated slack
+        # of the paths that the patch makes: the time required at the point in the start layout less the
+        # arrival of the fix. The cover with the most slack wins, then the one with fewer spare gates.
         covers = [(entry,) for entry in feasible if entry[2] == key_set]
         by_fixed = defaultdict(list)
         for entry in feasible:
@@ -581,25 +594,29 @@ def main():
                 fixes[id(entry)] = find_fix(entry[0], entry[1])
             return fixes[id(entry)]
 
+        # No fix arrives before the earliest operand, so a cover's slack is at most its least required time
+        # less that arrival.
+        earliest = arrival_of(operands_by_arrival[0]) + wire_ps if operands_by_arrival else 0.0
+
         def bound(cover):
-            return max(entry[4] for entry in cover)
+            return min(entry[4] for entry in cover) - earliest
 
         best = None
-        for cover in sorted(covers, key=lambda cover: (bound(cover), len(cover))):
-            if best and bound(cover) > best[0]:
+        for cover in sorted(covers, key=lambda cover: (-bound(cover), len(cover))):
+            if best and bound(cover) < best[0]:
                 break
             found = [fix_of(entry) for entry in cover]
             if not all(found):
                 continue
-            levels = max(fix[1] + (0 if fix[0][0] == "net" else 1) + entry[4] for fix, entry in zip(found, cover))
+            slack = min(entry[4] - fix[1] for fix, entry in zip(found, cover))
             gates = sum(0 if fix[0][0] == "net" else 1 + any(flag for _, flag in fix[0][1]) for fix in found)
-            if best is None or (levels, gates) < (best[0], best[1]):
-                best = (levels, gates, cover, found)
+            if best is None or (-slack, gates) < (-best[0], best[1]):
+                best = (slack, gates, cover, found)
         if not best:
             fail(f"{group}: no cover of one or two points takes a patch of up to three existing nets")
-        say(f"eco-patch: {group}: {len(covers)} covers; the chosen one makes paths of {best[0]} logic levels "
+        say(f"eco-patch: {group}: {len(covers)} covers; the chosen one has an estimated slack of {best[0]:.0f} ps "
             f"with {best[1]} spare gates")
-        chosen = [(entry[0], sorted(entry[2]), found[0], found[1] + entry[4]) for entry, found in zip(best[2], best[3])]
+        chosen = [(entry[0], sorted(entry[2]), found[0], entry[4] - found[1]) for entry, found in zip(best[2], best[3])]
 
         for point, fixed_keys, fix, levels in chosen:
             patches.append((group, fixed_keys, point[0], point[1], (fix, levels), len(point[3])))
@@ -638,7 +655,7 @@ def main():
         names = " ".join(("!" if inverted else "") + other for other, inverted in operands)
         if kind == "net":
             say(f"eco-patch: {group}: {where} takes the existing net {names}, no spare gate; "
-                f"{len(keys)} endpoints behind it")
+                f"{len(keys)} endpoints behind it, estimated slack {levels:.0f} ps")
             for gate, pin in moved:
                 patch.write(f"connect {escape(gate)} {pin} {escape(operands[0][0])}\n")
             continue
@@ -668,7 +685,7 @@ def main():
         new_net = f"eco_b_{gate}"
         say(f"eco-patch: {group}: {where} becomes {form} of the old signal and {names}, on cluster {cluster}, "
             f"{distance:.1f} um from the centre of the {len(points)} cells it joins; {len(keys)} endpoints "
-            f"behind it, paths of {levels + 1} levels to it")
+            f"behind it, estimated slack {levels:.0f} ps")
         sources = []
         for other, inverted in operands:
             if inverted:

@@ -36,15 +36,24 @@ $(ECO_B_DIR)/synth/$(TOP).v: $(REVISION_B_SRC)/applied
 	$(MAKE) --no-print-directory synth DESIGN=$(DESIGN_B) SYNTH_DIR=$(ECO_B_DIR)/synth
 
 # The patch: endpoints whose logic differs between the start layout and the resynthesized netlist, and for
-# each group of them one point that takes an existing net or a spare gate of the nearest cluster.
+# each group of them the point that takes an existing net or a spare gate of the nearest cluster with the most
+# estimated slack in the start layout's timing.
 ECO_LIBERTY = $(filter-out %SRAM_TT_nldm_211120.lib.gz %SRAM_TT_nldm_220122.lib.gz %SRAM_TT_nldm_220123.lib, \
     $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_*VT_TT_nldm_*)) $(KIT)/lib/NLDM/fakeram7_128x64.lib \
     $(KIT)/lib/NLDM/fakeregfile_128x64.lib
 
+# setup slack and arrival of every pin of the released layout at SS, for the patch's choice of where to join
+$(ECO_B_DIR)/start_timing.tsv: flow/eco_timing.tcl $(PNR_DIR)/6_final.odb
+	@mkdir -p $(@D)
+	STAGE_INPUT=$(PNR_DIR)/6_final.odb ECO_START_SPEF=$(PNR_DIR)/6_final.spef ECO_TIMING=$@.new \
+	  $(PNR_TOOL) -exit -no_splash -threads $(THREADS) -log $(ECO_B_DIR)/start_timing.log flow/eco_timing.tcl
+	mv $@.new $@
+
 .PHONY: eco-patch-b
 eco-patch-b: $(ECO_B_DIR)/patch.txt
-$(ECO_B_DIR)/patch.txt: flow/eco_patch.py $(PNR_DIR)/6_final.odb $(ECO_B_DIR)/synth/$(TOP).v
+$(ECO_B_DIR)/patch.txt: flow/eco_patch.py $(PNR_DIR)/6_final.odb $(ECO_B_DIR)/synth/$(TOP).v $(ECO_B_DIR)/start_timing.tsv
 	python3 flow/eco_patch.py --start $(PNR_DIR)/6_final.v --start-def $(PNR_DIR)/6_final.def \
+	  --timing $(ECO_B_DIR)/start_timing.tsv \
 	  --target $(ECO_B_DIR)/synth/$(TOP).v --liberty $(ECO_LIBERTY) \
 	  --patch $@.new --report $(ECO_B_DIR)/patch.rpt > $(ECO_B_DIR)/patch.log 2>&1 || { tail -20 $(ECO_B_DIR)/patch.log; exit 1; }
 	grep -v "differs:" $(ECO_B_DIR)/patch.log
