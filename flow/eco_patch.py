@@ -176,32 +176,52 @@ def group_of(name):
 
 
 class Stimulus:
+    """Values of every register, port and macro output, a bit for each pattern. In each pattern a group of
+    like-named registers is all 0, all 1, sparse, one-hot or dense, so that a wide vector is empty, or holds a
+    single bit, often enough for the logic behind it to be exercised."""
+
     def __init__(self, seed, width):
         self.seed = seed
         self.width = width
         self.mask = (1 << width) - 1
         self.values = {}
         self.groups = {}
+        self.one_hot = {}
 
-    def group_modes(self, group, size):
+    def group_modes(self, group):
         if group not in self.groups:
             rng = random.Random(f"{self.seed}:group:{group}")
-            choice = [rng.getrandbits(self.width) for _ in range(3)]
+            choice = [rng.getrandbits(self.width) for _ in range(4)]
             zero = choice[0] & choice[1]
             one = choice[0] & ~choice[1] & choice[2] & self.mask
             sparse = ~choice[0] & choice[1] & self.mask
-            self.groups[group] = (zero, one, sparse)
+            single = ((choice[0] & ~choice[1] & ~choice[2]) | (~choice[0] & ~choice[1] & choice[3])) & self.mask
+            self.groups[group] = (zero, one, sparse, single)
         return self.groups[group]
+
+    def single_bits(self, group, size, index):
+        if group not in self.one_hot:
+            rng = random.Random(f"{self.seed}:single:{group}")
+            single = self.group_modes(group)[3]
+            bits = defaultdict(int)
+            for pattern, bit in enumerate(reversed(bin(single)[2:])):
+                if bit == "1":
+                    bits[rng.randrange(max(1, size))] |= 1 << pattern
+            self.one_hot[group] = bits
+        return self.one_hot[group].get(index % max(1, size), 0)
 
     def value(self, name, size_hint=32):
         if name not in self.values:
             rng = random.Random(f"{self.seed}:{name}")
-            zero, one, sparse = self.group_modes(group_of(name), size_hint)
+            group = group_of(name)
+            zero, one, sparse, single = self.group_modes(group)
             dense = rng.getrandbits(self.width)
             thin = self.mask
             for _ in range(max(1, int(math.log2(max(2, size_hint))))):
                 thin &= rng.getrandbits(self.width)
-            value = (dense & ~zero & ~one & ~sparse) | one | (thin & sparse)
+            index = re.search(r"\[(\d+)\](?:\$_.*)?$", name)
+            single_value = self.single_bits(group, size_hint, int(index.group(1)) if index else 0)
+            value = (dense & ~zero & ~one & ~sparse & ~single) | one | (thin & sparse) | single_value
             self.values[name] = value & self.mask
         return self.values[name]
 
@@ -570,9 +590,11 @@ def main():
         say(f"eco-patch: {group}: {len(keys)} endpoints, {len(cone)} nets in their cone, "
             f"{len(candidates)} candidate points, {len(feasible)} feasible")
 
-        # Covers of the group by one point, or by two whose logic does not meet, judged by the estimated slack
-        # of the paths that the patch makes: the time required at the point in the start layout less the
-        # arrival of the fix. The cover with the most slack wins, then the one with fewer spare gates.
+        # Covers of the group by one point, or by two whose logic does not meet. A point whose old signal comes
+        # straight from a register is taken first: there the fix replaces that register's value in the logic,
+        # and random stimulus judges it more surely than deep inside the cone, where it passed fixes that a
+        # register-by-register comparison then refused. Then the estimated slack of the paths that the patch makes decides: the
+        # time required at the point in the start layout less the arrival of the fix, then fewer spare gates.
         covers = [(entry,) for entry in feasible if entry[2] == key_set]
         by_fixed = defaultdict(list)
         for entry in feasible:
@@ -603,15 +625,16 @@ def main():
 
         best = None
         for cover in sorted(covers, key=lambda cover: (-bound(cover), len(cover))):
-            if best and bound(cover) < best[0]:
+            if best and best[4] and bound(cover) < best[0]:
                 break
             found = [fix_of(entry) for entry in cover]
             if not all(found):
                 continue
             slack = min(entry[4] - fix[1] for fix, entry in zip(found, cover))
             gates = sum(0 if fix[0][0] == "net" else 1 + any(flag for _, flag in fix[0][1]) for fix in found)
-            if best is None or (-slack, gates) < (-best[0], best[1]):
-                best = (slack, gates, cover, found)
+            local = all(start.driver.get(entry[0][0], ("", ""))[0] in start.registers for entry in cover)
+            if best is None or (not local, -slack, gates) < (not best[4], -best[0], best[1]):
+                best = (slack, gates, cover, found, local)
         if not best:
             fail(f"{group}: no cover of one or two points takes a patch of up to three existing nets")
         say(f"eco-patch: {group}: {len(covers)} covers; the chosen one has an estimated slack of {best[0]:.0f} ps "

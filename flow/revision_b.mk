@@ -1,11 +1,11 @@
-# Revision B: the frozen RTL and bench with the patch in eco/, as a copy in build/revision_b, and a metal-only
+# Revision B: the frozen RTL and bench with the patch in eco/, as a copy in $(BUILD)/revision_b, and a metal-only
 # ECO of the released layout that implements it on the spare gates, in $(BUILD)/eco_b.
 
 REVISION_B_PATCH := eco/revision_b.patch
 # The rules below call make again with the revision B design file, and that inner make uses only the plain
 # rules of synthesis and simulation.
 ifeq ($(filter %_b.json,$(DESIGN)),)
-REVISION_B_SRC   := build/revision_b
+REVISION_B_SRC   := $(BUILD)/revision_b
 DESIGN_B         := $(DESIGN:.json=_b.json)
 ECO_B_DIR        := $(BUILD)/eco_b
 

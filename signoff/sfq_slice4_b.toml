@@ -9,7 +9,7 @@ synth = "build/sfq_slice4/eco_b/synth/sfq_slice4.v"
 def = "build/sfq_slice4/eco_b/7_final.def"
 gds = "build/sfq_slice4/eco_b/7_final.gds"
 
-# The patch's wires reach M7 here, so the supply layers M8 and M9 and their vias are what stays as released.
+# The patch's wires reach M7, so the supply layers M8 and M9 and their vias are what stays as released.
 [frozen]
 start = "build/sfq_slice4/pnr/6_final.def"
 keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline", "ports"]

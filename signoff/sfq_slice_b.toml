@@ -9,11 +9,11 @@ synth = "build/eco_b/synth/sfq_slice.v"
 def = "build/eco_b/7_final.def"
 gds = "build/eco_b/7_final.gds"
 
-# The patch's wires lie on M1 to M5, so M6 and up stay as released.
+# The patch's wires reach M7, so the supply layers M8 and M9 and their vias are what stays as released.
 [frozen]
 start = "build/pnr/6_final.def"
 keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline", "ports"]
-layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
+layers = ["M8", "M9", "V7", "V8"]
 reason = "revision B is a metal-only change on the released base layers of revision A"
 
 # modes
