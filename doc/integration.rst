@@ -445,6 +445,29 @@ buffers on scan inputs of registers and resized eight input buffers (seven on
 ``ahb_hwdata`` and the one on ``scan_in[15]``). The views were written after
 that stage.
 
+Revision B
+----------
+
+Revision B (the interface document, section Revision history) is a metal-only
+change of both slices' released layouts: a few existing nets are rewired and a
+few spare gates joined in, with no cell added, moved or resized (run record
+runs/eco_revision_b.rst). ``make views`` writes its hand-off sets in
+``build/eco_b/views`` and ``build/sfq_slice4/eco_b/views``. Against release
+1.0's set, read by SHA-256:
+
+* the SDC views are unchanged, because the constraints are;
+* the abstract LEF keeps its size, pins and pin shapes; only obstruction
+  rectangles on the routing layers move where the patch's wires lie (every
+  line that differs is a RECT of an obstruction, in both slices);
+* the netlist, SPEF and GDS change with the patch;
+* the timing models change in the arcs whose paths the patch touches, since
+  the block's inside is retimed.
+
+The software-visible difference is ``ID[7:4]`` (1 in revision B) and the
+calendar rule of the interface document. Revision B misses setup inside the
+block (README, section Revision B), so its timing models are not a sign-off
+view yet; release 1.0 and 1.1's sets stand for integration until it closes.
+
 Four-engine derivative
 ----------------------
 

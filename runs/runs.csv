@@ -47,3 +47,7 @@ release_1_0_recheck,985696d,6_final,30.6,0,10.3,,0,16120,75814,make signoff of r
 release_1_1,cb40620,6_final,30.5,0,11.6,,0,16062,99534,make signoff-slice4 from a clean clone with an empty home and the release bars: every stage rebuilt (final netlist and ECO database equal to 17fff69); SIGNOFF PASS (29 passed; goals 5 of 5; record 85 of 85; mutants 96.7% and 95%); 116 min at 8 threads and 4 sign-off jobs
 ci_four_jobs,7c31481,ci,,,,,,,,.ci/run from a clean clone with an empty home with four recipes at a time: passed in 1386 s (against 2526 s at two for 10c0fc8); peak memory in use 13.8 GB; simulator builds ran beside it for part of the time
 ci_head,41dfa76,ci,,,,,,,,.ci/run from a clean clone with an empty home alone on the machine with the slot rounds: passed in 1449 s
+eco_b_first_fit,e7948e0,7_final,-129.2,,11.1,,0,,,revision B metal-only ECO of sfq_slice with the patch script before e352d4c: first fitting point (an existing net at each engine's read_valid input); proved equal to revision B's RTL; setup missed at SS
+eco_b_levels,e352d4c,7_final,-65.3,-368.9,11.1,,0,,,revision B ECO of sfq_slice with points chosen for fewest logic levels; refused register by register (engine cur registers) and left unproved by eqcheck after 15 min
+eco_b_sfq_slice,12f44cd,7_final,-116.7,-4888.8,11.1,,0,,,revision B ECO of sfq_slice kept: points at register outputs first then released timing; 8 spares; 22 nets rerouted; frozen 10 of 10 (no cell added removed resized or moved); proved equal to revision B's RTL
+eco_b_sfq_slice4,12f44cd,7_final,-268.4,-27475.0,11.5,,0,,,revision B ECO of sfq_slice4 kept: 9 spares; 24 nets rerouted; proved equal to revision B's RTL

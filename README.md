@@ -34,7 +34,14 @@ bucket lists. The dispatcher lies across the middle, and the AHB slave at the
 south edge's centre between engines 2 and 3.
 
 The slice is signed off at its targets as release 1.0, and the derivative as
-release 1.1; the runs and their figures are below.
+release 1.1; the runs and their figures are below. Revision B of both, a
+metal-only change of those layouts, is built but not signed off: it misses
+setup (section Revision B).
+
+| Revision | `ID[7:4]` | Layouts | Change | State |
+|---|---|---|---|---|
+| A | 0 | releases 1.0 (`sfq_slice`, aaff129) and 1.1 (`sfq_slice4`, 17fff69) | first release | signed off |
+| B | 1 | revision A's base layers with a patch on metal and spare gates | an event of length 0 leaves the engine's calendar empty, as the interface document gives; revision field in `ID` | misses setup, not released |
 
 ## Targets and results
 
@@ -216,6 +223,49 @@ the ECO stage has again run only a hold repair on the routed database. The
 bench's slot rounds (verification document, section Fixed decision slots)
 came after the release commit, and its sign-off did not run them.
 
+## Revision B
+
+Revision B fixes revision A's erratum (interface document, section Revision
+history): in the cycle after an empty engine takes an event of length 0,
+`STATUS.CALENDAR_EMPTY` read 0 and a `GRANULARITY` write completed with ERROR,
+where the document gives 1 and OKAY. The frozen RTL stays in `rtl/`; the
+change is `eco/revision_b.patch`, which make applies to a copy with the bench.
+`make eco-final` and `make eco-final-slice4` take the released database, rebuilt
+from main with the same checksums as at the release commits, compute the patch
+from the resynthesized netlist, apply it on existing nets and spare gates, route
+only the touched nets with every other wire held, and write the ECO's
+database, fill and GDS in `build/eco_b` and `build/sfq_slice4/eco_b`. The run
+record is runs/eco_revision_b.rst. Figures below are from commit 12f44cd (make eco-final, equivalence-b, equivalence-b-refused and frozen-b of each slice, run on main).
+
+| Check | `sfq_slice` | `sfq_slice4` |
+|---|---|---|
+| Cells added, removed, resized, moved (sign-off's frozen check) | 0, 0, 0, 0 | 0, 0, 0, 0 |
+| Nets rerouted | 22 | 24 |
+| Masks changed | M1 to M7, V1 to V6 (M8, M9, V7, V8 held) | M1 to M7, V1 to V6 (M8, M9, V7, V8 held) |
+| Router and rule violations | 0 | 0 |
+| Patched netlist against revision B's RTL (eqcheck) | equivalent | equivalent |
+| Against revision A (eqcheck, register by register) | refused | refused |
+| Bench on revision B's RTL, with the calendar rounds | pass | pass |
+| Setup at SS in the ECO's own timing (release figures by the sign-off command) | -116.7 ps (release 1.0: +30.6 ps) | -268.4 ps (release 1.1: +30.5 ps) |
+| Hold at FF in the ECO's own timing | +11.1 ps | +11.5 ps |
+
+Open: setup. The zero-length test of the event (a 14-bit zero detect of the
+event's length registers) now feeds the register decode, whose granularity
+write rounds `V` and the current bucket in the same cycle; revision A started
+that path at the `read_valid` register. With no spare flip-flop to take the
+test a cycle early and no cell resized, no join point was found that meets
+timing. This is listed in `signoff/pending`, and no target is relaxed. The
+whole sign-off of revision B (`make signoff`, `make signoff-slice4`, which now
+build and judge revision B) has not been run, so `runs/signoff.csv` still holds
+revision A's rows; the release run of revision B is open with it. The spares
+hold no flip-flop, so a change that needs state cannot be made on metal alone
+on these bases.
+
+Releases 1.0 and 1.1 rebuild and sign off from their own commits: clone the
+release commit (aa34533 or cb40620) and run `make signoff` or `make
+signoff-slice4` there; their records are runs/release_1_0.rst and
+runs/release_1_1.rst.
+
 ## Building
 
 `make ci` is the test command; `.ci/run` installs what it needs and calls it.
@@ -232,8 +282,9 @@ passed in 24 minutes (runs/runs.csv).
 | `make cts`, `make route`, `make eco`, `make finish` | clock tree, routing, the post-route ECO, fill, GDS |
 | `make bench` | the testbench runs in the simulator |
 | `make model` | the Murphi ordering models (outside CI) |
-| `make views` | the hand-off views of both slices in `build/views` and `build/sfq_slice4/views` (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC for both modes); see `doc/integration.rst` |
-| `make signoff` | the whole flow from a clean build, the project's own checks, the views, equivalence and the sign-off command with the release bars |
+| `make views` | revision B's hand-off views of both slices in `build/eco_b/views` and `build/sfq_slice4/eco_b/views` (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC for both modes); `make slice-views` writes revision A's; see `doc/integration.rst` |
+| `make eco-final` | revision B's patch, its route with every other wire held, fill and GDS, in `build/eco_b` |
+| `make signoff` | the whole flow from a clean build, revision B's ECO, the project's own checks, the views, equivalence and the sign-off command on revision B with the release bars |
 | `make signoff-record` | the same, with the sign-off command renewing `runs/signoff.csv` instead of the release bars |
 | `make picture`, `make floorplan-picture` | the layout picture and the specification's floorplan figure |
 | `make report-taps` | lists the core paths under 50 ps of setup slack at SS whose ends hang from different clock taps |
