@@ -215,6 +215,16 @@ Release's setup at SS    +30.6 ps         +30.5 ps
 The release figures are the sign-off command's; the ECO's are the flow's. On
 release 1.1 the flow read 23.6 ps where the sign-off command read 30.5 ps.
 
+The sign-off command's slack check alone on the three-engine slice
+(``signoff run signoff/sfq_slice_b.toml --only slack``) read::
+
+    fail setup/func/SS: -0.0989 ns (at least 0), g_engine[0].u_engine.u_tag.event_length[12]$_DFF_P_/QN to
+    g_engine[0].u_engine.u_dequeue.cur[7]$_SDFFE_PP0P_/D; 86 of 34424 endpoints miss, by 3.43 ns in all
+    figures: period_ns=0.909 setup_slack_ns=-0.0989 hold_slack_ns=0.01027
+
+and marked the check open, as ``signoff/pending`` lists it. The four-engine
+slice's was not run.
+
 The misses are one path an engine: the event's length registers, a 14-bit zero
 test (the first register's output drives eight loads and an inverter, then
 OR4, OR4 and OR2 on the three-engine slice, an OR5 on the four-engine one),
