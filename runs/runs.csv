@@ -51,3 +51,4 @@ eco_b_first_fit,e7948e0,7_final,-129.2,,11.1,,0,,,revision B metal-only ECO of s
 eco_b_levels,e352d4c,7_final,-65.3,-368.9,11.1,,0,,,revision B ECO of sfq_slice with points chosen for fewest logic levels; refused register by register (engine cur registers) and left unproved by eqcheck after 15 min
 eco_b_sfq_slice,12f44cd,7_final,-116.7,-4888.8,11.1,,0,,,revision B ECO of sfq_slice kept: points at register outputs first then released timing; 8 spares; 22 nets rerouted; frozen 10 of 10 (no cell added removed resized or moved); proved equal to revision B's RTL
 eco_b_sfq_slice4,12f44cd,7_final,-268.4,-27475.0,11.5,,0,,,revision B ECO of sfq_slice4 kept: 9 spares; 24 nets rerouted; proved equal to revision B's RTL
+ci_revision_b,12f44cd,ci,,,,,,,,.ci/run from a clean clone with an empty home with the revision B lanes: passed in 2643 s; patch.txt and 7_final.def of both slices identical to main's build; a signoff --only slack run went beside it for 22 minutes

@@ -270,9 +270,12 @@ runs/release_1_1.rst.
 ## Building
 
 `make ci` is the test command; `.ci/run` installs what it needs and calls it.
-It runs both slices side by side, four recipes at a time (`CI_JOBS`); a dry run
-of commit 41dfa76 from a clean clone with an empty home, alone on the machine,
-passed in 24 minutes (runs/runs.csv).
+It runs both slices side by side, four recipes at a time (`CI_JOBS`), and on
+each the revision B lane after the released layout. A dry run of commit 12f44cd
+from a clean clone with an empty home passed in 44 minutes (2,643 s), with a
+sign-off slack run beside it for part of the time; its patches and ECO DEFs
+were identical to those built on main (runs/runs.csv). Before revision B, a
+dry run of 41dfa76 alone on the machine passed in 24 minutes.
 
 | Target | What it does |
 |---|---|
