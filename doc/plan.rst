@@ -614,6 +614,13 @@ of standard cells in the placed netlist (spare-cell stage, layout of commit
 aaff129). The outline is a setting, so the spares raise the utilization by
 half a point and move nothing else.
 
+Revision B was the first change made on them (runs/eco_revision_b.rst). It
+used 8 spares on this slice and 9 on the four-engine derivative, OR2, AO32 and
+inverters, each within 9.3 um of the logic it joined, and routed only the
+touched nets. Because the clusters hold no flip-flop, a change that needs a
+register, such as taking a late test a cycle early, cannot be made on metal
+alone; revision B's setup miss is such a case.
+
 Scan
 ----
 
