@@ -222,8 +222,9 @@ The sign-off command's slack check alone on the three-engine slice
     g_engine[0].u_engine.u_dequeue.cur[7]$_SDFFE_PP0P_/D; 86 of 34424 endpoints miss, by 3.43 ns in all
     figures: period_ns=0.909 setup_slack_ns=-0.0989 hold_slack_ns=0.01027
 
-and marked the check open, as ``signoff/pending`` lists it. The four-engine
-slice's was not run.
+and marked the check open, as ``signoff/pending`` lists it. On the four-engine
+slice the same check read setup -0.2501 ns and hold 0.011552 ns (198 of 45692 endpoints miss, by 24.15 ns),
+also open.
 
 The misses are one path an engine: the event's length registers, a 14-bit zero
 test (the first register's output drives eight loads and an inverter, then

@@ -248,7 +248,7 @@ record is runs/eco_revision_b.rst. Figures below are from commit 12f44cd (make e
 | Bench on revision B's RTL, with the calendar rounds | pass | pass |
 | Setup at SS in the ECO's own timing (release figures by the sign-off command) | -116.7 ps (release 1.0: +30.6 ps) | -268.4 ps (release 1.1: +30.5 ps) |
 | Hold at FF in the ECO's own timing | +11.1 ps | +11.5 ps |
-| Setup and hold by the sign-off command's slack check alone | -98.9 ps at SS in function mode (86 endpoints), hold +10.3 ps; open, listed | not run |
+| Setup and hold by the sign-off command's slack check alone | -98.9 ps at SS in function mode (86 endpoints), hold +10.3 ps; open, listed | -250.1 ps at SS (198 of 45692 endpoints), hold +11.6 ps; open, listed |
 
 Open: setup. The zero-length test of the event (a 14-bit zero detect of the
 event's length registers) now feeds the register decode, whose granularity
