@@ -64,10 +64,10 @@ ci-equivalence: $(BUILD)/pnr/6_final.odb
 	$(MAKE) --no-print-directory equivalence-fault
 
 # Revision B on the released layout: the patch and its route, its routing and timing held to signoff/pending,
-# the held wiring and its refusal of a moved wire,
+# the held wiring and its refusal of a moved wire, the patch computation on a small case and its refusals,
 # the frozen check, equivalence of the patched netlist with revision B's RTL and its refusal against revision A's,
 # the four-state reset check and the hand-off views.
-ci-eco: eco-final check-flow-b check-held-wires-cases frozen-b equivalence-b equivalence-b-refused xcheck-b views-b
+ci-eco: eco-final check-flow-b check-held-wires-cases check-eco-patch-cases frozen-b equivalence-b equivalence-b-refused xcheck-b views-b
 
 # make views writes revision B's hand-off sets of both slices, each in its slice's ECO folder.
 .PHONY: views

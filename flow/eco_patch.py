@@ -337,13 +337,17 @@ def main():
     parser.add_argument("--start-def", required=True, help="DEF of the start layout")
     parser.add_argument("--target", required=True, help="resynthesized netlist of the new RTL")
     parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--patch", required=True)
+    parser.add_argument("--patch", help="the patch to write")
     parser.add_argument("--report", required=True)
     parser.add_argument("--timing", required=True, help="setup slack and arrival of each pin of the start layout")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--width", type=int, default=16384)
     parser.add_argument("--rounds", type=int, default=4)
+    parser.add_argument("--check-patch", default=None,
+                        help="only apply this patch to the start and compare it with the target; --patch is not written")
     args = parser.parse_args()
+    if not args.patch and not args.check_patch:
+        fail("give --patch, or --check-patch to check one")
 
     cells = read_liberty(args.liberty)
     for name, cell in cells.items():
@@ -384,6 +388,49 @@ def main():
         target_ends = endpoint_values(target, simulate(target, stimulus, group_sizes))
         rounds.append((stimulus.mask, start_value, target_ends))
     mask, start_value, target_ends = rounds[0]
+
+    # The whole patch, applied to the start netlist, must give every shared endpoint the target's value on
+    # every pattern of every round; otherwise no patch is written.
+    def check_patch(lines):
+        patched = {name: (master, dict(pins)) for name, (master, pins) in start_instances.items()}
+        for line in lines:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "use" and len(words) == 2:
+                if words[1].replace("\\", "") not in patched:
+                    fail(f"the patch names no instance of the start: {line}")
+                continue
+            if words[0] != "connect" or len(words) != 4:
+                fail(f"unreadable patch line: {line}")
+            name, pin, net_name = (plain(word.replace("\\", "")) for word in words[1:])
+            if name not in patched:
+                fail(f"the patch names no instance of the start: {line}")
+            master = patched[name][0]
+            if master in cells and pin not in cells[master]["inputs"] and pin not in cells[master]["outputs"]:
+                fail(f"{master} has no pin {pin}: {line}")
+            patched[name][1][pin] = net_name
+        checked = Design(start_ports, patched, cells, skip_ports)
+        mismatches = 0
+        for index in range(args.rounds):
+            stimulus = Stimulus(f"{args.seed}:{index}", args.width)
+            round_mask, _, ends = rounds[index]
+            values = endpoint_values(checked, simulate(checked, stimulus, group_sizes))
+            for key in sorted(shared):
+                differing = ((values[key] ^ ends[key]) & round_mask).bit_count()
+                if differing:
+                    mismatches += 1
+                    say(f"eco-patch: the patched start differs from the target at {key[0]} {key[1]} on {differing} "
+                        f"patterns of round {index}")
+        if mismatches:
+            fail(f"the patched start differs from the target at {mismatches} endpoints")
+        say(f"eco-patch: the patched start equals the target at all {len(shared)} shared endpoints on "
+            f"{args.rounds} x {args.width} patterns")
+
+    if args.check_patch:
+        check_patch([line.rstrip("\n") for line in open(args.check_patch)])
+        report.close()
+        return
 
     # endpoints whose function differs
     changed = []
@@ -639,17 +686,118 @@ def main():
             fail(f"{group}: no cover of one or two points takes a patch of up to three existing nets")
         say(f"eco-patch: {group}: {len(covers)} covers; the chosen one has an estimated slack of {best[0]:.0f} ps "
             f"with {best[1]} spare gates")
-        chosen = [(entry[0], sorted(entry[2]), found[0], entry[4] - found[1]) for entry, found in zip(best[2], best[3])]
+        chosen = [(entry[0], sorted(entry[2]), found[0], entry[4] - found[1], entry[1])
+                  for entry, found in zip(best[2], best[3])]
 
-        for point, fixed_keys, fix, levels in chosen:
-            patches.append((group, fixed_keys, point[0], point[1], (fix, levels), len(point[3])))
+        for point, fixed_keys, fix, levels, care in chosen:
+            patches.append((group, fixed_keys, point[0], point[1], (fix, levels), len(point[3]), point, care))
+
+    # Joining later: where the point is an input of a chain of AND gates, each with one sink (buffers and pairs
+    # of inverters pass), the old signal s is a conjunct of every net along the chain, so the fix's
+    # (s | term) may join any of them in its place. The first AND gate of the chain takes a second copy of
+    # one of its other inputs where s was, so that the chain computes the other conjuncts alone, and the
+    # spare gate ANDs (s | term) onto the chain's net there: one OA211 for a term of one operand, an AO21 or
+    # AO32 and an AND2 for more. The later net leaves the fix's operands off the chain's own gates; the
+    # estimated slack decides between the point itself and each net of the chain.
+    def gate_kind(master):
+        cell = cells[master]
+        outputs = [pin for pin, function in cell["outputs"].items() if function is not None]
+        if cell["kind"] != "comb" or len(outputs) != 1 or not cell["inputs"]:
+            return None
+        inputs = cell["inputs"]
+        table = [cell["compiled"][outputs[0]]({pin: (code >> index) & 1 for index, pin in enumerate(inputs)}, 1)
+                 for code in range(1 << len(inputs))]
+        full = (1 << len(inputs)) - 1
+        if all(value == (1 if code == full else 0) for code, value in enumerate(table)):
+            return "and"
+        if len(inputs) == 1 and table == [1, 0]:
+            return "inv"
+        return None
+
+    def output_net(gate):
+        master, pins = start.gates[gate]
+        for pin in cells[master]["outputs"]:
+            if pins.get(pin):
+                return pins[pin]
+        return None
+
+    def conjunct_chain(net, sink):
+        first, positions, path = None, [], []
+        carrying, (gate, _), parity = net, sink, 0
+        while gate in start.gates:
+            master, pins = start.gates[gate]
+            kind = gate_kind(master)
+            if kind is None or (kind == "and" and parity):
+                break
+            out = output_net(gate)
+            if out is None:
+                break
+            path.append(gate)
+            if kind == "inv":
+                parity ^= 1
+            elif len(cells[master]["inputs"]) > 1 and first is None:
+                carried = [pin for pin in cells[master]["inputs"] if pins.get(pin) == carrying]
+                others = [pins[pin] for pin in cells[master]["inputs"] if pins.get(pin) and pins[pin] != carrying]
+                if not carried or not others:
+                    break
+                first = (gate, carried, others)
+            sinks = start.sinks.get(out, [])
+            if not parity and first is not None and out not in start.ports and sinks:
+                positions.append((out, sinks[0] if len(sinks) == 1 else None, list(path)))
+            if out in start.ports or len(sinks) != 1:
+                break
+            carrying, (gate, _) = out, sinks[0]
+        return first, positions
+
+    def later_arrival(fix, s_net, chain_net):
+        kind, operands = fix
+        term = max(arrival_of(other) + (inverter_ps if inverted else 0.0) for other, inverted in operands)
+        if len(operands) == 1:
+            return max(term, arrival_of(s_net), arrival_of(chain_net)) + wire_ps + gate_ps
+        return max(max(term, arrival_of(s_net)) + gate_ps, arrival_of(chain_net)) + wire_ps + gate_ps
+
+    # Spare gates that a join takes: its own gate or gates and the inverter of an operand.
+    def join_gates(term, later):
+        kind, operands = term
+        inverters = sum(1 for _, inverted in operands if inverted)
+        if len(operands) == 1 or not later:
+            return 1 + inverters
+        return 2 + inverters
+
+    # Of the joins whose estimated slack is at least 5 ps, the one with the fewest spare gates is taken (then
+    # the most slack); where none reaches 5 ps, the one with the most slack.
+    enough_ps = 5.0
+    joined = []
+    for group, keys, net, sink, (fix, levels), affected, point, care in patches:
+        entry = (group, keys, net, sink, (fix, levels), affected, None)
+        if fix[0] == "or" and sink is not None:
+            first, positions = conjunct_chain(net, sink)
+            options = [(levels, join_gates(fix, False), None, None, [], fix)]
+            for out, out_sink, path in positions if first else ():
+                slack = required_at(out, out_sink) - later_arrival(fix, net, out)
+                options.append((slack, join_gates(fix, True), out, out_sink, path, fix))
+            enough = [option for option in options if option[0] >= enough_ps]
+            if enough:
+                best = min(enough, key=lambda option: (option[1], -option[0]))
+            else:
+                best = max(options, key=lambda option: (option[0], -option[1]))
+            if best[2] is not None:
+                slack, gates, out, out_sink, path, term = best
+                names = " ".join(("!" if inverted else "") + other for other, inverted in term[1])
+                say(f"eco-patch: {group}: the fix at {sink[0]}/{sink[1]} joins {len(path)} gates later, at net {out}, "
+                    f"with the term {names} on {gates} spare gates: estimated slack {slack:.0f} ps against "
+                    f"{levels:.0f} ps at the point")
+                entry = (group, keys, net, sink, (term, slack), affected, (first, out, out_sink))
+        joined.append(entry)
+    patches = joined
 
     # spare clusters of the start layout, and places of the cells that the patch joins
     places = {}
     masters = {}
     with open(args.start_def) as handle:
         for line in handle:
-            match = re.match(r"\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+            match = re.match(r"\s*-\s+(\S+)\s+(\S+)\s+(?:\+\s+(?!PLACED|FIXED)\w+\s+\S+\s+)*\+\s+(?:PLACED|FIXED)\s+"
+                             r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
             if match:
                 name = match.group(1).replace("\\", "")
                 places[name] = (int(match.group(3)), int(match.group(4)))
@@ -665,34 +813,50 @@ def main():
     cells_of = {("or", 1): ("OR2", ["B"], ["A"]), ("or", 2): ("AO21", ["A1", "A2"], ["B"]),
                 ("or", 3): ("AO32", ["A1", "A2", "A3"], ["B1", "B2"]),
                 ("and", 1): ("AND2", ["B"], ["A"]), ("and", 2): ("OA211", ["A1", "A2"], ["B", "C"]),
-                ("and", 3): ("OA331", ["A1", "A2", "A3"], ["B1", "B2", "B3", "C"])}
+                ("and", 3): ("OA331", ["A1", "A2", "A3"], ["B1", "B2", "B3", "C1"])}
 
-    patch = open(args.patch, "w")
-    patch.write("# metal-only patch, written by flow/eco_patch.py from the start layout and the resynthesized netlist\n")
-    for group, keys, net, sink, (fix, levels), affected in patches:
+    lines = ["# metal-only patch, written by flow/eco_patch.py from the start layout and the resynthesized netlist"]
+    for group, keys, net, sink, (fix, levels), affected, later in patches:
         kind, operands = fix
         where = f"{net} at {sink[0]}/{sink[1]}" if sink else f"net {net}"
         registers = sorted({group_of(key[1]) for key in keys})
-        patch.write(f"# {group}: {len(keys)} endpoints, of {' '.join(registers)}\n")
-        moved = [sink] if sink else list(start.sinks.get(net, []))
+        lines.append(f"# {group}: {len(keys)} endpoints, of {' '.join(registers)}")
         names = " ".join(("!" if inverted else "") + other for other, inverted in operands)
+        if later:
+            (first_gate, carried, others), out, out_sink = later
+            moved = [out_sink] if out_sink else list(start.sinks.get(out, []))
+        else:
+            moved = [sink] if sink else list(start.sinks.get(net, []))
         if kind == "net":
             say(f"eco-patch: {group}: {where} takes the existing net {names}, no spare gate; "
                 f"{len(keys)} endpoints behind it, estimated slack {levels:.0f} ps")
             for gate, pin in moved:
-                patch.write(f"connect {escape(gate)} {pin} {escape(operands[0][0])}\n")
+                lines.append(f"connect {escape(gate)} {pin} {escape(operands[0][0])}")
             continue
 
-        # the nearest cluster that still has every spare the fix needs
-        form, operand_pins, old_pins = cells_of[(kind, len(operands))]
-        kinds = [form] + (["INV"] if any(inverted for _, inverted in operands) else [])
+        # spare forms: at the point, the fix's own gate; later on the chain, (s | term) AND the chain's net
+        if later and len(operands) == 1:
+            forms = ["OA211"]
+        elif later:
+            forms = [cells_of[("or", len(operands))][0], "AND2"]
+        else:
+            forms = [cells_of[(kind, len(operands))][0]]
+        kinds = forms + (["INV"] if any(inverted for _, inverted in operands) else [])
+
+        # the nearest cluster that still has every spare the fix needs: at the point, nearest the cells that the
+        # fix joins; later on the chain, nearest the chain net's driver and its sinks, since the join lies on the
+        # chain's own path, whose slack decided the place, and the old signal and the operands arrive earlier
         driver = start.driver.get(net)
-        joined = [driver[0]] if driver else []
-        joined += [gate for gate, _ in moved]
-        joined += [start.driver[other][0] for other, _ in operands if other in start.driver]
+        if later:
+            joined = [start.driver[out][0]] + [gate for gate, _ in moved]
+        else:
+            joined = [driver[0]] if driver else []
+            joined += [gate for gate, _ in moved]
+            joined += [start.driver[other][0] for other, _ in operands if other in start.driver]
         points = [places[name] for name in joined if name in places]
         x = sum(point[0] for point in points) / len(points)
         y = sum(point[1] for point in points) / len(points)
+        form = forms[0]
         clusters = sorted({cluster for _, cluster in free[form]},
                           key=lambda cluster: math.hypot(places[f"{cluster}_{form}"][0] - x,
                                                          places[f"{cluster}_{form}"][1] - y))
@@ -705,29 +869,63 @@ def main():
         for kind_name in kinds:
             free[kind_name].remove((f"{cluster}_{kind_name}", cluster))
         distance = math.hypot(places[gate][0] - x, places[gate][1] - y) / units
-        new_net = f"eco_b_{gate}"
-        say(f"eco-patch: {group}: {where} becomes {form} of the old signal and {names}, on cluster {cluster}, "
-            f"{distance:.1f} um from the centre of the {len(points)} cells it joins; {len(keys)} endpoints "
-            f"behind it, estimated slack {levels:.0f} ps")
         sources = []
         for other, inverted in operands:
             if inverted:
                 inverter = f"{cluster}_INV"
-                patch.write(f"use {escape(inverter)}\n")
-                patch.write(f"connect {escape(inverter)} A {escape(other)}\n")
-                patch.write(f"connect {escape(inverter)} Y eco_b_{escape(inverter)}\n")
+                lines.append(f"use {escape(inverter)}")
+                lines.append(f"connect {escape(inverter)} A {escape(other)}")
+                lines.append(f"connect {escape(inverter)} Y eco_b_{escape(inverter)}")
                 sources.append(f"eco_b_{inverter}")
             else:
                 sources.append(other)
-        patch.write(f"use {escape(gate)}\n")
-        for pin, source in zip(operand_pins, sources):
-            patch.write(f"connect {escape(gate)} {pin} {escape(source)}\n")
-        for pin in old_pins:
-            patch.write(f"connect {escape(gate)} {pin} {escape(net)}\n")
-        patch.write(f"connect {escape(gate)} Y {escape(new_net)}\n")
+        if not later:
+            form, operand_pins, old_pins = cells_of[(kind, len(operands))]
+            new_net = f"eco_b_{gate}"
+            say(f"eco-patch: {group}: {where} becomes {form} of the old signal and {names}, on cluster {cluster}, "
+                f"{distance:.1f} um from the centre of the {len(points)} cells it joins; {len(keys)} endpoints "
+                f"behind it, estimated slack {levels:.0f} ps")
+            lines.append(f"use {escape(gate)}")
+            for pin, source in zip(operand_pins, sources):
+                lines.append(f"connect {escape(gate)} {pin} {escape(source)}")
+            for pin in old_pins:
+                lines.append(f"connect {escape(gate)} {pin} {escape(net)}")
+            lines.append(f"connect {escape(gate)} Y {escape(new_net)}")
+        else:
+            say(f"eco-patch: {group}: {where} leaves {first_gate}, whose pin {' '.join(carried)} takes its input "
+                f"{others[0]} again; ({'old signal | ' + names}) joins net {out} on {' and '.join(forms)} of "
+                f"cluster {cluster}, {distance:.1f} um from the centre of the {len(points)} cells it joins; "
+                f"{len(keys)} endpoints behind it, estimated slack {levels:.0f} ps")
+            for pin in carried:
+                lines.append(f"connect {escape(first_gate)} {pin} {escape(others[0])}")
+            if len(operands) == 1:
+                new_net = f"eco_b_{gate}"
+                lines.append(f"use {escape(gate)}")
+                lines.append(f"connect {escape(gate)} A1 {escape(net)}")
+                lines.append(f"connect {escape(gate)} A2 {escape(sources[0])}")
+                lines.append(f"connect {escape(gate)} B {escape(out)}")
+                lines.append(f"connect {escape(gate)} C {escape(out)}")
+                lines.append(f"connect {escape(gate)} Y {escape(new_net)}")
+            else:
+                _, operand_pins, old_pins = cells_of[("or", len(operands))]
+                lines.append(f"use {escape(gate)}")
+                for pin, source in zip(operand_pins, sources):
+                    lines.append(f"connect {escape(gate)} {pin} {escape(source)}")
+                for pin in old_pins:
+                    lines.append(f"connect {escape(gate)} {pin} {escape(net)}")
+                lines.append(f"connect {escape(gate)} Y eco_b_{escape(gate)}")
+                conjunction = f"{cluster}_AND2"
+                new_net = f"eco_b_{conjunction}"
+                lines.append(f"use {escape(conjunction)}")
+                lines.append(f"connect {escape(conjunction)} A eco_b_{escape(gate)}")
+                lines.append(f"connect {escape(conjunction)} B {escape(out)}")
+                lines.append(f"connect {escape(conjunction)} Y {escape(new_net)}")
         for moved_gate, pin in moved:
-            patch.write(f"connect {escape(moved_gate)} {pin} {escape(new_net)}\n")
-    patch.close()
+            lines.append(f"connect {escape(moved_gate)} {pin} {escape(new_net)}")
+
+    check_patch(lines)
+    with open(args.patch, "w") as patch:
+        patch.write("\n".join(lines) + "\n")
     report.close()
 
 

@@ -59,6 +59,36 @@ $(ECO_B_DIR)/patch.txt: flow/eco_patch.py $(PNR_DIR)/6_final.odb $(ECO_B_DIR)/sy
 	grep -v "differs:" $(ECO_B_DIR)/patch.log
 	mv $@.new $@
 
+# The patch computation on a small case: an AND chain whose first gate takes the inverted read_valid, and a
+# four-bit zero test. It must join the fix at the chain's end and write the committed patch; its check of a
+# given patch must refuse one whose join takes the wrong net and one that leaves the old signal in the chain.
+ECO_CASE := tests/cases/eco_small
+ECO_CASE_ARGS = --start $(ECO_CASE)/start.v --start-def $(ECO_CASE)/start.def --timing $(ECO_CASE)/timing.tsv \
+    --target $(ECO_CASE)/target.v --liberty $(filter %_RVT_TT_nldm_211120.lib.gz %_RVT_TT_nldm_220122.lib.gz %_RVT_TT_nldm_220123.lib,$(ECO_LIBERTY))
+.PHONY: check-eco-patch-cases
+check-eco-patch-cases:
+	@mkdir -p $(BUILD)/eco_cases
+	python3 flow/eco_patch.py $(ECO_CASE_ARGS) --patch $(BUILD)/eco_cases/patch.txt \
+	  --report $(BUILD)/eco_cases/patch.rpt > $(BUILD)/eco_cases/patch.log 2>&1 || { cat $(BUILD)/eco_cases/patch.log; exit 1; }
+	@grep -q "joins 2 gates later, at net a2, with the term !nz " $(BUILD)/eco_cases/patch.rpt || \
+	  { echo "check-eco-patch-cases: the fix did not join at the chain's end"; exit 1; }
+	@cmp $(ECO_CASE)/patch.txt $(BUILD)/eco_cases/patch.txt || \
+	  { echo "check-eco-patch-cases: the patch differs from $(ECO_CASE)/patch.txt"; exit 1; }
+	@sed 's/OA211 C a2$$/OA211 C l0_qn/' $(ECO_CASE)/patch.txt > $(BUILD)/eco_cases/wrong_net.txt
+	@grep -v "^connect g_a1 A " $(ECO_CASE)/patch.txt > $(BUILD)/eco_cases/old_signal_kept.txt
+	@for bad in wrong_net old_signal_kept; do \
+	  cmp -s $(ECO_CASE)/patch.txt $(BUILD)/eco_cases/$$bad.txt && { echo "check-eco-patch-cases: $$bad is unchanged"; exit 1; }; \
+	  if python3 flow/eco_patch.py $(ECO_CASE_ARGS) --check-patch $(BUILD)/eco_cases/$$bad.txt \
+	      --report $(BUILD)/eco_cases/$$bad.rpt > $(BUILD)/eco_cases/$$bad.log 2>&1; then \
+	    echo "check-eco-patch-cases: the check passed $$bad"; exit 1; fi; \
+	  grep -q "differs from the target at D r_out" $(BUILD)/eco_cases/$$bad.log || \
+	    { echo "check-eco-patch-cases: $$bad failed for another reason"; tail -3 $(BUILD)/eco_cases/$$bad.log; exit 1; }; \
+	done
+	@python3 flow/eco_patch.py $(ECO_CASE_ARGS) --check-patch $(ECO_CASE)/patch.txt \
+	  --report $(BUILD)/eco_cases/good.rpt > $(BUILD)/eco_cases/good.log 2>&1 || \
+	  { echo "check-eco-patch-cases: the check refused the good patch"; tail -3 $(BUILD)/eco_cases/good.log; exit 1; }
+	@echo "check-eco-patch-cases: passed, the fix joined at the chain's end, and the wrong net and the kept old signal were refused"
+
 # checks of the patched layout
 .PHONY: check-flow-b frozen-b equivalence-b equivalence-b-refused views-b
 check-flow-b: $(ECO_B_DIR)/7_final.odb

@@ -1,0 +1,40 @@
+// Start netlist of the small ECO case: an AND chain whose first gate takes s (the inverted read_valid),
+// a four-bit zero test, and one spare cluster with tied inputs.
+module eco_small (clk, d_s, d_l0, d_l1, d_l2, d_l3, d_p1, d_p2, d_q, d_x, out, side);
+  input clk, d_s, d_l0, d_l1, d_l2, d_l3, d_p1, d_p2, d_q, d_x;
+  output out, side;
+  wire s_qn, l0_qn, l1_qn, l2_qn, l3_qn, p1_qn, p2_qn, q_qn, x_qn, out_qn, side_qn;
+  wire l0, l1, l2, l3, nz01, nz23, nz, a1, a2, n1, sd, tie0;
+  DFFHQNx1_ASAP7_75t_R r_s (.CLK(clk), .D(d_s), .QN(s_qn));
+  DFFHQNx1_ASAP7_75t_R r_l0 (.CLK(clk), .D(d_l0), .QN(l0_qn));
+  DFFHQNx1_ASAP7_75t_R r_l1 (.CLK(clk), .D(d_l1), .QN(l1_qn));
+  DFFHQNx1_ASAP7_75t_R r_l2 (.CLK(clk), .D(d_l2), .QN(l2_qn));
+  DFFHQNx1_ASAP7_75t_R r_l3 (.CLK(clk), .D(d_l3), .QN(l3_qn));
+  DFFHQNx1_ASAP7_75t_R r_p1 (.CLK(clk), .D(d_p1), .QN(p1_qn));
+  DFFHQNx1_ASAP7_75t_R r_p2 (.CLK(clk), .D(d_p2), .QN(p2_qn));
+  DFFHQNx1_ASAP7_75t_R r_q (.CLK(clk), .D(d_q), .QN(q_qn));
+  DFFHQNx1_ASAP7_75t_R r_x (.CLK(clk), .D(d_x), .QN(x_qn));
+  INVx1_ASAP7_75t_R i_l0 (.A(l0_qn), .Y(l0));
+  INVx1_ASAP7_75t_R i_l1 (.A(l1_qn), .Y(l1));
+  INVx1_ASAP7_75t_R i_l2 (.A(l2_qn), .Y(l2));
+  INVx1_ASAP7_75t_R i_l3 (.A(l3_qn), .Y(l3));
+  OR2x2_ASAP7_75t_R g_nz01 (.A(l0), .B(l1), .Y(nz01));
+  OR2x2_ASAP7_75t_R g_nz23 (.A(l2), .B(l3), .Y(nz23));
+  OR2x2_ASAP7_75t_R g_nz (.A(nz01), .B(nz23), .Y(nz));
+  AND3x1_ASAP7_75t_R g_a1 (.A(s_qn), .B(p1_qn), .C(p2_qn), .Y(a1));
+  AND2x2_ASAP7_75t_R g_a2 (.A(a1), .B(q_qn), .Y(a2));
+  NAND2x1_ASAP7_75t_R g_n1 (.A(a2), .B(x_qn), .Y(n1));
+  DFFHQNx1_ASAP7_75t_R r_out (.CLK(clk), .D(n1), .QN(out_qn));
+  INVx1_ASAP7_75t_R i_out (.A(out_qn), .Y(out));
+  AND2x2_ASAP7_75t_R g_sd (.A(s_qn), .B(nz), .Y(sd));
+  DFFHQNx1_ASAP7_75t_R r_side (.CLK(clk), .D(sd), .QN(side_qn));
+  INVx1_ASAP7_75t_R i_side (.A(side_qn), .Y(side));
+  TIELOx1_ASAP7_75t_R spare_case_0_0_tie (.L(tie0));
+  AND2x2_ASAP7_75t_R spare_case_0_0_AND2 (.A(tie0), .B(tie0));
+  AO21x1_ASAP7_75t_R spare_case_0_0_AO21 (.A1(tie0), .A2(tie0), .B(tie0));
+  AO32x1_ASAP7_75t_R spare_case_0_0_AO32 (.A1(tie0), .A2(tie0), .A3(tie0), .B1(tie0), .B2(tie0));
+  INVx1_ASAP7_75t_R spare_case_0_0_INV (.A(tie0));
+  OA211x2_ASAP7_75t_R spare_case_0_0_OA211 (.A1(tie0), .A2(tie0), .B(tie0), .C(tie0));
+  OA331x1_ASAP7_75t_R spare_case_0_0_OA331 (.A1(tie0), .A2(tie0), .A3(tie0), .B1(tie0), .B2(tie0), .B3(tie0), .C1(tie0));
+  OR2x2_ASAP7_75t_R spare_case_0_0_OR2 (.A(tie0), .B(tie0));
+endmodule
