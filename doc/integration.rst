@@ -464,9 +464,12 @@ runs/eco_revision_b.rst). ``make views`` writes its hand-off sets in
   the block's inside is retimed.
 
 The software-visible difference is ``ID[7:4]`` (1 in revision B) and the
-calendar rule of the interface document. Revision B misses setup inside the
-block (README, section Revision B), so its timing models are not a sign-off
-view yet; release 1.0 and 1.1's sets stand for integration until it closes.
+calendar rule of the interface document. The three-engine slice's revision B
+is signed off as release 1.2 (runs/release_1_2.rst), so its set in
+``build/eco_b/views`` is the hand-off set for that slice. The four-engine
+slice's revision B misses setup inside the block on two engines (README,
+section Revision B), so its timing models are not a sign-off view, and release
+1.1's set stands for that slice until it closes.
 
 Four-engine derivative
 ----------------------

@@ -615,11 +615,15 @@ aaff129). The outline is a setting, so the spares raise the utilization by
 half a point and move nothing else.
 
 Revision B was the first change made on them (runs/eco_revision_b.rst). It
-used 8 spares on this slice and 9 on the four-engine derivative, OR2, AO32 and
-inverters, each within 9.3 um of the logic it joined, and routed only the
-touched nets. Because the clusters hold no flip-flop, a change that needs a
-register, such as taking a late test a cycle early, cannot be made on metal
-alone; revision B's setup miss is such a case.
+used 9 spares on this slice and 9 on the four-engine derivative (OA211, AO32,
+AND2, OR2 and inverters), each within 9.3 um of the logic it joined, and
+routed only the touched nets. Each engine's new term is ANDed onto the end of
+an existing chain of ANDs, whose first gate takes a second copy of one of its
+inputs in place of the old signal. Because the clusters hold no flip-flop, a
+change that needs a register, such as taking a late test a cycle early, cannot
+be made on metal alone; the four-engine derivative's remaining setup miss on
+two engines is such a case, and the spares' x1 AND-OR cells were too slow to
+build the test afresh.
 
 Scan
 ----

@@ -52,3 +52,8 @@ eco_b_levels,e352d4c,7_final,-65.3,-368.9,11.1,,0,,,revision B ECO of sfq_slice 
 eco_b_sfq_slice,12f44cd,7_final,-116.7,-4888.8,11.1,,0,,,revision B ECO of sfq_slice kept: points at register outputs first then released timing; 8 spares; 22 nets rerouted; frozen 10 of 10 (no cell added removed resized or moved); proved equal to revision B's RTL
 eco_b_sfq_slice4,12f44cd,7_final,-268.4,-27475.0,11.5,,0,,,revision B ECO of sfq_slice4 kept: 9 spares; 24 nets rerouted; proved equal to revision B's RTL
 ci_revision_b,12f44cd,ci,,,,,,,,.ci/run from a clean clone with an empty home with the revision B lanes: passed in 2643 s; patch.txt and 7_final.def of both slices identical to main's build; a signoff --only slack run went beside it for 22 minutes
+eco_b_later_slice,ceba4ee,7_final,10.1,0,11.1,,0,,,revision B ECO of sfq_slice with each engine's fix joined at the end of its chain of ANDs (OA211 or AO32 and AND2); 9 spares; 29 nets routed; frozen 10 of 10; proved equal to revision B's RTL; the kept patch
+eco_b_later_slice4_first,uncommitted,7_final,-53.1,-238.0,11.5,,0,,,trial of the patch script before ceba4ee: revision B ECO of sfq_slice4 with the later join and the spare cluster by a centre that left out resizer cells; engines -25.9 +8.4 -53.1 +66.9
+eco_b_pair_slice4,uncommitted,7_final,-54.2,-231.2,11.5,,0,,,trial of the patch script before ceba4ee: revision B ECO of sfq_slice4 with the zero test's two halves inverted on an OA331 on engines 0 2 3; engines 0 -4.7 and 3 +0.4; form dropped
+eco_b_product_slice4,uncommitted,7_final,-141.2,-5058.4,11.5,,0,,,trial of the patch script before ceba4ee: revision B ECO of sfq_slice4 with products on spare gates wired as ANDs then an OA211 (engine 0 two inverted halves; engine 2 the 14 length registers -92.9); form dropped
+eco_b_later_slice4,ceba4ee,7_final,-81.6,-895.6,11.5,,0,,,revision B ECO of sfq_slice4 kept: later join, cluster nearest the chain net; engines -25.9 +8.4 -81.6 +40.1; 9 spares; 33 nets routed

@@ -21,11 +21,11 @@ sfq_slice,exceptions,9
 sfq_slice,hold_slack_ns,0.01027
 sfq_slice,max_delays_ns,13.409
 sfq_slice,period_ns,0.909
-sfq_slice,power_mw,90.0849
-sfq_slice,setup_slack_ns,0.030579
-sfq_slice,synth_cells,67978
+sfq_slice,power_mw,90.0847
+sfq_slice,setup_slack_ns,0.028673
+sfq_slice,synth_cells,67762
 sfq_slice,timed_endpoints,68984
-sfq_slice,wire_length_um,456500
+sfq_slice,wire_length_um,456640
 sfq_slice4,bench_case1_service_ratio,99.2
 sfq_slice4,bench_case1_service_ratio_engine0,99.2
 sfq_slice4,bench_case1_service_ratio_engine1,99.2
