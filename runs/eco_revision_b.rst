@@ -5,8 +5,8 @@ Revision B changes one rule of the engine and adds a revision field to the
 slice's ``ID`` register, on the released layouts of both slices, by metal
 alone. This record gives the reason for the RTL change after freeze, the start
 databases, the patch, its route and the proof that only metal changed, and the
-timing that it reaches, which misses setup on one engine of the three-engine
-slice and on every engine of the four-engine one.
+timing that it reaches: the three-engine slice meets setup, and the four-engine
+one misses it on two of its four engines.
 
 Why the RTL changed after freeze
 --------------------------------
@@ -68,59 +68,76 @@ make rules read the released database and never rebuild it under the ECO.
 The patch
 ---------
 
-``flow/eco_patch.py`` computes the patch. It simulates the released netlist
+``flow/eco_patch.py`` compares the start netlist (the released ``6_final.v``)
 and the revision B netlist, resynthesized from the patched copy with the
 release's synthesis script, on 4 rounds of 16,384 random patterns in which
 registers, ports and macro outputs of the same name get the same values (each
-register group is all 0, all 1, sparse or dense in a pattern, so that a 256-bit
-backlog is empty often enough). Endpoints whose next state differs form one
-group an engine and one for the AHB slave. For each group it tries every net
-and gate input in the group's logic cone as the point to change, keeps the
-points where some new value puts every endpoint behind them right, and looks
-for an existing net, or a spare OR2, AND2, AO21, OA211, AO32 or OA331 (with the
-spare inverter where an operand is inverted) on the old signal and up to three
-existing nets, that gives that value on all four rounds. The point and fix
-with the most estimated setup slack win: the time required at the point in the
-released layout's timing at SS, less the fix's operands' arrival and 45 ps a
-spare gate. The spares come from the nearest cluster that has them. Its output
-on the three-engine slice:
+register group is all 0, all 1, sparse, one-hot or dense in a pattern, so that
+a 256-bit backlog is empty, or holds one bit, often enough). Endpoints whose
+next state differs form one group an engine and one for the AHB slave. For
+each group it tries every net and gate input in the group's logic cone as the
+point to change, keeps the points where some new value puts every endpoint
+behind them right, and looks for an existing net, or a spare OR2, AND2, AO21,
+OA211, AO32 or OA331 (with the spare inverter where an operand is inverted) on
+the old signal and up to three existing nets, that gives that value on all
+four rounds. A point whose old signal comes straight from a register is taken
+first, then the most estimated setup slack: the time required at the point in
+the released layout's timing at SS, less the fix's operands' arrival and 45 ps
+a spare gate.
 
-.. code-block:: text
+In every engine the point so found is the ``read_valid`` input of the calendar
+test, the first gate of a chain of ANDs that runs through the register decode
+to the granularity write, and the fix is ``!read_valid | zero test``. Joined
+there, the zero test (a 14-bit OR tree of the event's length registers, which
+ends 580 to 720 ps after the clock's source edge) passes three to six more AND
+levels, which is why the first patches missed setup by 117 and 268 ps.
 
-   eco-patch: 113 endpoints differ
-   eco-patch: g_engine[0]: 51 covers; the chosen one has an estimated slack of -44 ps with 0 spare gates
-   eco-patch: g_engine[1]: 8 covers; the chosen one has an estimated slack of 13 ps with 2 spare gates
-   eco-patch: g_engine[2]: 6 covers; the chosen one has an estimated slack of 31 ps with 1 spare gates
-   eco-patch: u_ahb: 1 covers; the chosen one has an estimated slack of 797 ps with 2 spare gates
+Joining later. Where the point is an input of a chain of AND gates, each with
+one sink (buffers and pairs of inverters pass), the old signal ``s`` is a
+conjunct of every net along the chain, so ``s | term`` may be ANDed onto any of
+them instead. The first AND gate of the chain takes a second copy of one of its
+other inputs where ``s`` was, so that the chain computes the other conjuncts
+alone, and a spare gate joins the chain net: an OA211 (``(s | term) & chain``)
+for a term of one operand, or an AO21 or AO32 and an AND2 for more. The
+computation estimates each net of the chain (its required time in the released
+timing, less the latest of the chain net, ``s`` and the term, a wire and a gate)
+and, of the places with at least 5 ps, takes the one with the fewest spare
+gates, else the one with the most slack. Its cluster is the nearest to the
+chain net's driver and sinks. Every engine of both slices joined at the end of
+its chain or one net before it.
 
-In each engine the changed endpoints are ``local_error``, ``local_rdata[3:0]``,
-``granularity[3:0]`` and the dequeue unit's ``cur`` and ``virtual_time``
-registers, which a granularity write rounds. The ID change is one read-data
-register, ``ahb_hrdata[4]``.
+Before it writes the patch, the computation applies it to the start netlist
+and compares every shared endpoint with the resynthesized netlist on all four
+rounds, and writes nothing if one differs (``--check-patch`` runs this check
+on a given patch alone). ``make check-eco-patch-cases`` runs it on a small
+case (``tests/cases/eco_small``: an AND chain with a four-bit zero test and one
+spare cluster): the fix must join at the chain's end and give the committed
+patch, and the check must refuse a copy whose join takes the wrong net and one
+that leaves ``s`` in the chain.
 
 The patches, as ``patch.txt`` in each ECO folder gives them (distance from the
 spare to the centre of the cells it joins):
 
-===========  ==========================================================  ==========================  ========
-Slice        Point and fix                                               Spare cluster               Distance
-===========  ==========================================================  ==========================  ========
-sfq_slice    engine 0: read_valid input of ``_086544_`` through OR2       ``spare_engine0_0_6``       5.1 um
-sfq_slice    engine 1: read_valid input of ``_085164_`` through OR2       ``spare_dispatch_0_4``      7.0 um
-sfq_slice    engine 2: read_valid input of ``_088007_`` through AO32      ``spare_engine2_2_5``       4.0 um
-sfq_slice    ``ahb_hrdata[4]`` data through OR2 with the ID read term     ``spare_engine2_0_6``       9.3 um
-sfq_slice4   engine 0: read_valid input of ``_101269_`` through OR2       ``spare_engine0_1_3``       4.9 um
-sfq_slice4   engine 1: read_valid input of ``_117481_`` through OR2       ``spare_engine1_1_2``       6.3 um
-sfq_slice4   engine 2: read_valid input of ``_095725_`` through OR2       ``spare_dispatch_0_0``      3.0 um
-sfq_slice4   engine 3: read_valid input of ``_099545_`` through OR2       ``spare_engine3_4_2``       0.8 um
-sfq_slice4   ``ahb_hrdata[4]`` data through OR2 with the ID read term     ``spare_dispatch_0_4``      3.6 um
-===========  ==========================================================  ==========================  ========
+===========  =====================================================================  ======================  ========
+Slice        Old signal left, and the join                                          Spare cluster           Distance
+===========  =====================================================================  ======================  ========
+sfq_slice    engine 0: ``_086544_/D``; OA211 on ``_042340_``, 3 gates later          ``spare_engine0_0_7``   5.0 um
+sfq_slice    engine 1: ``_085164_/A``; OA211 on ``_033744_``, 2 gates later          ``spare_engine1_3_0``   3.7 um
+sfq_slice    engine 2: ``_088007_/B``; AO32 and AND2 on ``_036706_``, 2 gates later  ``spare_engine2_3_5``   2.2 um
+sfq_slice    ``ahb_hrdata[4]`` data through OR2 with the ID read term               ``spare_engine2_0_6``   9.3 um
+sfq_slice4   engine 0: ``_101269_/B``; OA211 on ``_045080_``, 4 gates later          ``spare_engine2_5_3``   5.8 um
+sfq_slice4   engine 1: ``_117481_/E``; OA211 on ``_060665_``, 4 gates later          ``spare_engine1_0_2``   3.4 um
+sfq_slice4   engine 2: ``_095954_/E``; OA211 on ``net4534``, 6 gates later           ``spare_dispatch_0_1``  4.9 um
+sfq_slice4   engine 3: ``_099545_/A``; OA211 on ``_065540_``, 3 gates later          ``spare_engine3_4_3``   3.0 um
+sfq_slice4   ``ahb_hrdata[4]`` data through OR2 with the ID read term               ``spare_dispatch_0_4``  4.6 um
+===========  =====================================================================  ======================  ========
 
-Each engine's fix joins the inverted read_valid to the event's zero test
-(through the cluster's spare inverter where the test's net has the other
-polarity), which is ``!(read_valid && !drop_zero)`` where the old signal was
-``!read_valid``. The three-engine slice uses 8 spare cells (3 OR2, 1 AO32 and
-4 INV) and the four-engine one 9 (5 OR2 and 4 INV); the fixes needed no tie
-cell.
+Each engine's term is the zero test's last net, inverted on the cluster's
+spare inverter (on engine 2 of the three-engine slice, three nets of the test
+on an AO32). The three-engine slice uses 9 spare cells (2 OA211, 1 AO32, 1
+AND2, 1 OR2 and 4 INV) and the four-engine one 9 (4 OA211, 1 OR2 and 4 INV);
+no tie cell. On engine 2 of the four-engine slice the chain starts with a pair
+of inverters, which the patch leaves driving nothing (``net458``).
 
 No cell is added, removed, moved, resized or swapped. The used spares lose
 ``dont_touch``, and no other cell does.
@@ -130,32 +147,31 @@ Route
 
 The ECO stages run after the released final stage in ``build/eco_b`` and
 ``build/sfq_slice4/eco_b``: ``7_1_patch`` applies the edits, ``7_2_route``
-routes only the touched nets (nets that gained or lost a pin, new nets and the
-clusters' low nets) while every other routed net is held as special wire, and
-``7_3_final`` places fill, extracts, times and writes the DEF, netlist and GDS.
-A plain incremental route moved a held neighbour, which is why the other nets
-are held. Nets that only gained a pin keep their wire and get a branch.
+routes only the touched nets (nets that gained or lost a pin, and new nets)
+while every other routed net is held as special wire, and ``7_3_final`` places
+fill, extracts, times and writes the DEF, netlist and GDS. A plain incremental
+route moved a held neighbour, which is why the other nets are held. Nets that
+only gained a pin keep their wire and get a branch.
 
 ==========================================  ==================  ==================
 Route (``make eco-final`` at 8 threads)     ``sfq_slice``       ``sfq_slice4``
 ==========================================  ==================  ==================
-Touched nets routed                         22                  24
-Held nets unchanged (held-wire check)       76,342 of 76,342    100,078 of 100,078
+Touched nets routed                         29                  33
+Held nets unchanged (held-wire check)       76,336 of 76,336    100,070 of 100,070
 Layers with new or removed wire             M1 to M7, V1 to V6  M1 to M7, V1 to V6
 Layers unchanged                            M8, M9, V7, V8      M8, M9, V7, V8
 Router, whole-layout rule, antenna          0, 0, 0             0, 0, 0
 Open pins of touched nets                   0                   0
 Fill cells added                            0                   0
-Stage times 7_1, 7_2, 7_3 (s)               3.6, 13.4, 17.5     4.4, 18.1, 22.4
+Stage times 7_1, 7_2, 7_3 (s)               2.8, 9.8, 16.0      3.8, 18.2, 25.3
 ==========================================  ==================  ==================
 
 M1 changes only where vias land on cell pins. The route stage also reports
 new wire closer to a clock net than that net's routing rule asks, which is no
-rule violation: two places on the three-engine slice (the AO32's output 0.018
-um from a core clock leaf net on M3, where its rule asks 0.036 um, and one net
-at 0.024 um from the fabric clock root on M5) and three on the four-engine
-one. The route ran up to M7, the flow's top signal layer; a route held below
-M6 was not tried, so M6 and M7 are not among the held masks.
+rule violation: two places on the three-engine slice and three on the
+four-engine one, all beside fabric clock nets. The route ran up to M7, the
+flow's top signal layer; a route held below M6 was not tried, so M6 and M7 are
+not among the held masks.
 
 Proof that only metal changed
 -----------------------------
@@ -163,7 +179,7 @@ Proof that only metal changed
 The project's held-wire check compares every net but the touched ones, the
 cells, pins, vias and supply nets of the final DEF with the released DEF, and
 refuses a copy in which one held wire was moved by a track. The sign-off
-command's ``frozen`` check, run alone against the released DEF:
+command's ``frozen`` check, run against the released DEF:
 
 ====================  ==============  ===============
 ``frozen``            ``sfq_slice``   ``sfq_slice4``
@@ -173,11 +189,14 @@ cells_added           0               0
 cells_removed         0               0
 cells_resized         0               0
 cells_moved           0               0
-nets_rerouted         22              24
+nets_rerouted         29              33
 ====================  ==============  ===============
 
 It kept base layers, clock tree, pins, pin order, outline and ports, and
-found M8, M9, V7 and V8 unchanged.
+found M8, M9, V7 and V8 unchanged. The three-engine figures are from
+``make frozen-b`` on main at commit ceba4ee, the four-engine ones from the ECO
+lane of its release run (commit e17237a, section Release 1.2 runs). Both
+clean clones rebuilt ``patch.txt`` and ``7_final.def`` identical to main's.
 
 Equivalence
 -----------
@@ -188,80 +207,73 @@ slices. Against revision A it refuses it, register by register: the patched
 netlist against the released one differs at ``u_ahb.ahb_hrdata[4]$_DFF_P_:data``
 first, and the released netlist with only the AHB edits against the
 resynthesized one differs at the engines' ``cur`` and ``virtual_time``
-registers (22 points named for engine 0 on the three-engine slice). eqcheck
-names the points near its first difference only, so these lists are not every
-changed register; the patch computation's report lists all of them.
+registers. eqcheck names the points near its first difference only, so these
+lists are not every changed register; the patch computation's report lists
+all of them.
 
 Timing
 ------
 
-Both ECOs' own timing after extraction (``7_3_final.log``), worst slack of
-the paths through each engine's patch at SS:
+Both ECOs' own timing after extraction (``7_3_final.log``), worst setup slack
+at SS of the paths through each engine's touched nets (function mode):
 
 =======================  ===============  ===============
 Figure                   ``sfq_slice``    ``sfq_slice4``
 =======================  ===============  ===============
-Setup WNS at SS          -116.7 ps        -268.4 ps
-Setup TNS at SS          -4,888.8 ps      -27,475.0 ps
-Engine 0                 -116.7 ps        -222.9 ps
-Engine 1                 -106.6 ps        -194.4 ps
-Engine 2                 -80.5 ps         -268.4 ps
-Engine 3                                  -63.8 ps
-ID bit (fabric clock)    +776.9 ps        +855.2 ps
+Setup WNS at SS          +10.1 ps         -81.6 ps
+Setup TNS at SS          0                -895.6 ps
+Engine 0                 +10.1 ps         -25.9 ps
+Engine 1                 +17.4 ps         +8.4 ps
+Engine 2                 +18.0 ps         -81.6 ps
+Engine 3                                  +40.1 ps
 Hold at FF               +11.1 ps         +11.5 ps
 Release's setup at SS    +30.6 ps         +30.5 ps
 =======================  ===============  ===============
 
-The release figures are the sign-off command's; the ECO's are the flow's. On
-release 1.1 the flow read 23.6 ps where the sign-off command read 30.5 ps.
+The release figures are the sign-off command's; the ECO's are the flow's,
+which read 7 to 19 ps less than the sign-off command on these layouts. On the
+three-engine slice the worst path is now engine 0's chain itself: the
+backlog's zero test through the AND chain and the OA211 to ``cur[7]``. The
+sign-off command's figures are in section Release 1.2 runs.
 
-The sign-off command's slack check alone on the three-engine slice
-(``signoff run signoff/sfq_slice_b.toml --only slack``) read::
+On the four-engine slice the chain ends arrive with 74 to 90 ps to spare in
+the released timing, less than the OA211 and the late zero test need: on
+engine 2 the test ends in an OR5 (x1, 97 ps on its long wire) and an OR3 at
+714 ps, and the join's output must be back by about 746 ps. What was tried, in
+the flow's timing at SS:
 
-    fail setup/func/SS: -0.0989 ns (at least 0), g_engine[0].u_engine.u_tag.event_length[12]$_DFF_P_/QN to
-    g_engine[0].u_engine.u_dequeue.cur[7]$_SDFFE_PP0P_/D; 86 of 34424 endpoints miss, by 3.43 ns in all
-    figures: period_ns=0.909 setup_slack_ns=-0.0989 hold_slack_ns=0.01027
+=====================================================================  ===================  ===================
+Patch                                                                  ``sfq_slice``        ``sfq_slice4``
+=====================================================================  ===================  ===================
+Duplicate also leaves the calendar empty, first fit                    -235.1               not run
+Plain form, first fit (an existing net at the read_valid input)        -129.2               not run
+Point and operand with the fewest logic levels                         -65.3, refused       not run
+Point and fix chosen by the released timing                            -65.3, refused       not run
+Points at a register's output first, then timing                       -116.7               -268.4
+Later join on the chain, cluster by the centre that missed resizer     +10.1                -53.1 (engines 0
+cells                                                                                       and 2: -25.9, -53.1)
+Later join, the two halves of the zero test inverted on an OA331       not chosen           -54.2 (engine 0 -4.7,
+                                                                                            engine 3 +0.4)
+Later join, products on spare gates wired as ANDs, then an OA211:     not chosen           -141.2 (engine 0),
+the two halves of the test inverted (engine 0), the 14 length                               -92.9 (engine 2)
+registers (engine 2)
+Later join, cluster nearest the chain net (the patch kept)             +10.1                -81.6
+=====================================================================  ===================  ===================
 
-and marked the check open, as ``signoff/pending`` lists it. On the four-engine
-slice the same check read setup -0.2501 ns and hold 0.011552 ns (198 of 45692 endpoints miss, by 24.15 ns),
-also open.
+"Refused" means that eqcheck against revision B's RTL did not prove the
+patched netlist (those fixes had passed random stimulus without one-hot
+patterns). The OA331 and product forms were dropped: the spare OA331 and
+OA332 are x1 cells, 70 to 100 ps with the slews that they met, and a product
+built next to the length registers drove its result over the engine on an x1
+gate, so both came out 30 to 140 ps worse than their estimates. A cluster
+chosen by a wire-length estimate was also tried; it changed the three-engine
+slice's clusters, and it was not carried further. The four-engine misses stand
+in ``signoff/pending``. No target is relaxed, and no base layer changes.
 
-The misses are one path an engine: the event's length registers, a 14-bit zero
-test (the first register's output drives eight loads and an inverter, then
-OR4, OR4 and OR2 on the three-engine slice, an OR5 on the four-engine one),
-the register decode, the granularity write and the rounding of ``V`` and the
-current bucket, all in one cycle. In revision A the same path started at the
-``read_valid`` register and had about 100 ps more. On metal alone no flip-flop
-can take the zero test a cycle early, because the spares hold none, and no cell
-can be resized. What was tried, on the three-engine slice:
-
-==================================================================  ===============================
-Patch (three-engine slice)                                          Setup at SS (ps)
-==================================================================  ===============================
-Duplicate also leaves the calendar empty, first fit                 -235.1, proved equal
-Plain form, first fit (an existing net at the read_valid input)     -129.2, proved equal
-Point and operand with the fewest logic levels                      -65.3, refused
-Old input tied to 1 and the test joined later by spare gates        none found: no later point put
-                                                                    more than 4 of 35 endpoints right
-Point and fix chosen by the released timing                         -65.3, refused
-Points at a register's output first, then timing (the patch kept)   -116.7, proved equal
-==================================================================  ===============================
-
-"Refused" means that the patched netlist, compared register by register with
-the resynthesized one, differed at engine registers (``cur``), and that eqcheck
-against revision B's RTL had not proved it after 15 minutes, where correct
-patches are proved in under two. Those fixes had passed four rounds of random
-stimulus: they dropped terms of the backlog's zero test that matter only when
-a few chosen backlog bits are set and all others clear. One-hot patterns were
-added to the stimulus, which then refused such fixes, and points whose old
-signal comes straight from a register are now taken first.
-
-These misses stand in ``signoff/pending``. No target is relaxed, and no base
-layer changes.
-
-What was not run
+Release 1.2 runs
 ----------------
 
-The whole sign-off of revision B (``make signoff``, ``make signoff-slice4``)
-was not run, so ``runs/signoff.csv`` still holds revision A's rows, and
-revision B has not been released.
+Both slices' sign-off targets were run once from clean clones with the release
+bars (runs/release_1_2.rst). The three-engine slice gave SIGNOFF PASS at SS, TT
+and FF in both modes, with setup +28.7 ps and hold +10.3 ps, and is release
+1.2 of ``sfq_slice``. The four-engine slice's run found setup -66.6 ps at SS on engine 2 (23 of 45,692 endpoints), open as listed; every other check that had ended when this record was written passed.

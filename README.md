@@ -35,13 +35,14 @@ south edge's centre between engines 2 and 3.
 
 The slice is signed off at its targets as release 1.0, and the derivative as
 release 1.1; the runs and their figures are below. Revision B of both, a
-metal-only change of those layouts, is built but not signed off: it misses
-setup (section Revision B).
+metal-only change of those layouts, is built. The three-engine slice's revision B is signed off as release 1.2;
+the four-engine slice's misses setup on two of its four engines and is not
+released (section Revision B).
 
 | Revision | `ID[7:4]` | Layouts | Change | State |
 |---|---|---|---|---|
 | A | 0 | releases 1.0 (`sfq_slice`, aaff129) and 1.1 (`sfq_slice4`, 17fff69) | first release | signed off |
-| B | 1 | revision A's base layers with a patch on metal and spare gates | an event of length 0 leaves the engine's calendar empty, as the interface document gives; revision field in `ID` | misses setup, not released |
+| B | 1 | revision A's base layers with a patch on metal and spare gates | an event of length 0 leaves the engine's calendar empty, as the interface document gives; revision field in `ID` | `sfq_slice`: signed off, release 1.2; `sfq_slice4`: misses setup on engines 0 and 2, not released |
 
 ## Targets and results
 
@@ -234,33 +235,50 @@ change is `eco/revision_b.patch`, which make applies to a copy with the bench.
 from main with the same checksums as at the release commits, compute the patch
 from the resynthesized netlist, apply it on existing nets and spare gates, route
 only the touched nets with every other wire held, and write the ECO's
-database, fill and GDS in `build/eco_b` and `build/sfq_slice4/eco_b`. The run
-record is runs/eco_revision_b.rst. Figures below are from commit 12f44cd (make eco-final, equivalence-b, equivalence-b-refused and frozen-b of each slice, run on main).
+database, fill and GDS in `build/eco_b` and `build/sfq_slice4/eco_b`. Each
+engine's fix joins the end of the engine's chain of ANDs from `read_valid` to
+the granularity write, where the 14-bit zero test of the event's length meets
+the most slack. The run record is runs/eco_revision_b.rst. The ECO figures
+below are from commit ceba4ee (the three-engine slice's `make eco-final`,
+`check-flow-b`, `frozen-b`, `equivalence-b` and `equivalence-b-refused` on
+main; the four-engine slice's from its release run's ECO lane); the sign-off
+figures are from the release 1.2 runs (runs/release_1_2.rst).
 
 | Check | `sfq_slice` | `sfq_slice4` |
 |---|---|---|
 | Cells added, removed, resized, moved (sign-off's frozen check) | 0, 0, 0, 0 | 0, 0, 0, 0 |
-| Nets rerouted | 22 | 24 |
+| Nets rerouted | 29 | 33 |
 | Masks changed | M1 to M7, V1 to V6 (M8, M9, V7, V8 held) | M1 to M7, V1 to V6 (M8, M9, V7, V8 held) |
 | Router and rule violations | 0 | 0 |
 | Patched netlist against revision B's RTL (eqcheck) | equivalent | equivalent |
 | Against revision A (eqcheck, register by register) | refused | refused |
-| Bench on revision B's RTL, with the calendar rounds | pass | pass |
-| Setup at SS in the ECO's own timing (release figures by the sign-off command) | -116.7 ps (release 1.0: +30.6 ps) | -268.4 ps (release 1.1: +30.5 ps) |
+| Setup at SS in the ECO's own timing | +10.1 ps (engines +10.1, +17.4, +18.0) | -81.6 ps (engines -25.9, +8.4, -81.6, +40.1) |
 | Hold at FF in the ECO's own timing | +11.1 ps | +11.5 ps |
-| Setup and hold by the sign-off command's slack check alone | -98.9 ps at SS in function mode (86 endpoints), hold +10.3 ps; open, listed | -250.1 ps at SS (198 of 45692 endpoints), hold +11.6 ps; open, listed |
+| Sign-off command, release bars, clean clone (runs/release_1_2.rst) | **SIGNOFF PASS**, 29 checks passed, record 29 of 29 | not ended when this record was written: 21 checks passed so far, slack failed (open, listed); with the release bars an open item fails |
+| Setup at SS, function mode (sign-off command) | +28.7 ps (release 1.0: +30.6 ps) | -66.6 ps, worst on engine 2 (23 of 45,692 endpoints, 432 ps in all; release 1.1: +30.5 ps); open, listed |
+| Hold at SS, TT and FF (sign-off command) | +33.3, +18.3, +10.3 ps | hold items of the slack check pass (figures not read) |
+| Shift mode setup at SS (sign-off command) | +7.60 ns | shift items of the slack check pass (figures not read) |
+| Core clock latency and skew at SS (sign-off command) | 258.3 ps, 36.0 ps | clocks check not ended |
+| Power at TT, IR drop (sign-off command, estimates) | 90.08 mW, 2.69% (18.8 mV) | power check passed (figure not read); IR drop VDD 1.20%, VSS 1.28% |
+| Bench, gate-level simulation, mutants (sign-off command) | 16 of 16, 24 of 24, 93.3% (control 100%) | 16 of 16; gatesim and mutants not ended |
 
-Open: setup. The zero-length test of the event (a 14-bit zero detect of the
-event's length registers) now feeds the register decode, whose granularity
-write rounds `V` and the current bucket in the same cycle; revision A started
-that path at the `read_valid` register. With no spare flip-flop to take the
-test a cycle early and no cell resized, no join point was found that meets
-timing. This is listed in `signoff/pending`, and no target is relaxed. The
-whole sign-off of revision B (`make signoff`, `make signoff-slice4`, which now
-build and judge revision B) has not been run, so `runs/signoff.csv` still holds
-revision A's rows; the release run of revision B is open with it. The spares
-hold no flip-flop, so a change that needs state cannot be made on metal alone
-on these bases.
+The three-engine slice meets every target on revision B: its sign-off run
+from a clean clone of ceba4ee, with the release bars, gave **SIGNOFF PASS**,
+and it is release 1.2 of `sfq_slice`. Its `runs/signoff.csv` rows for the
+figures that moved (setup slack, synthesized cells, wire length, power) were
+renewed from main's build of the same commit by `signoff run
+signoff/sfq_slice_b.toml --only slack,size,routing,power --record`; the other
+rows are release 1.0's, which the release run's record check found within 2%.
+
+Open: the four-engine slice's setup. Each engine's fix joins the end of its
+chain of ANDs, which met setup on engines 1 and 3, but on engines 0 and 2 the
+zero test itself (an OR tree that ends in an OR5 and an OR3) arrives too late
+even there; products built on the spare gates were slower still, since the
+spares' AND-OR cells are x1 and the length registers lie across the engine
+from the chain's end. With no spare flip-flop to take the test a cycle early
+and no cell resized, this is listed in `signoff/pending`, and no target is
+relaxed. The four-engine slice's sign-off run from a clean clone of e17237a, with the release bars, had passed every check that had ended but slack when this record was written (runs/release_1_2.rst); with the setup miss open it cannot end in SIGNOFF PASS. The spares hold no flip-flop, so a change that needs state
+cannot be made on metal alone on these bases.
 
 Releases 1.0 and 1.1 rebuild and sign off from their own commits: clone the
 release commit (aa34533 or cb40620) and run `make signoff` or `make
@@ -275,7 +293,10 @@ each the revision B lane after the released layout. A dry run of commit 12f44cd
 from a clean clone with an empty home passed in 44 minutes (2,643 s), with a
 sign-off slack run beside it for part of the time; its patches and ECO DEFs
 were identical to those built on main (runs/runs.csv). Before revision B, a
-dry run of 41dfa76 alone on the machine passed in 24 minutes.
+dry run of 41dfa76 alone on the machine passed in 24 minutes. The later join and the
+patch computation's small case came after 12f44cd; no dry run of `make ci` was
+made on them, but the release runs of ceba4ee and e17237a ran the same ECO
+lanes from clean clones (runs/release_1_2.rst).
 
 | Target | What it does |
 |---|---|
@@ -288,6 +309,7 @@ dry run of 41dfa76 alone on the machine passed in 24 minutes.
 | `make model` | the Murphi ordering models (outside CI) |
 | `make views` | revision B's hand-off views of both slices in `build/eco_b/views` and `build/sfq_slice4/eco_b/views` (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC for both modes); `make slice-views` writes revision A's; see `doc/integration.rst` |
 | `make eco-final` | revision B's patch, its route with every other wire held, fill and GDS, in `build/eco_b` |
+| `make check-eco-patch-cases` | the patch computation on a small case (`tests/cases/eco_small`): the later join and the refusal of two wrong patches |
 | `make signoff` | the whole flow from a clean build, revision B's ECO, the project's own checks, the views, equivalence and the sign-off command on revision B with the release bars |
 | `make signoff-record` | the same, with the sign-off command renewing `runs/signoff.csv` instead of the release bars |
 | `make picture`, `make floorplan-picture` | the layout picture and the specification's floorplan figure |
