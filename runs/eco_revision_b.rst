@@ -118,19 +118,19 @@ that leaves ``s`` in the chain.
 The patches, as ``patch.txt`` in each ECO folder gives them (distance from the
 spare to the centre of the cells it joins):
 
-===========  =====================================================================  ======================  ========
-Slice        Old signal left, and the join                                          Spare cluster           Distance
-===========  =====================================================================  ======================  ========
-sfq_slice    engine 0: ``_086544_/D``; OA211 on ``_042340_``, 3 gates later          ``spare_engine0_0_7``   5.0 um
-sfq_slice    engine 1: ``_085164_/A``; OA211 on ``_033744_``, 2 gates later          ``spare_engine1_3_0``   3.7 um
-sfq_slice    engine 2: ``_088007_/B``; AO32 and AND2 on ``_036706_``, 2 gates later  ``spare_engine2_3_5``   2.2 um
-sfq_slice    ``ahb_hrdata[4]`` data through OR2 with the ID read term               ``spare_engine2_0_6``   9.3 um
-sfq_slice4   engine 0: ``_101269_/B``; OA211 on ``_045080_``, 4 gates later          ``spare_engine2_5_3``   5.8 um
-sfq_slice4   engine 1: ``_117481_/E``; OA211 on ``_060665_``, 4 gates later          ``spare_engine1_0_2``   3.4 um
-sfq_slice4   engine 2: ``_095954_/E``; OA211 on ``net4534``, 6 gates later           ``spare_dispatch_0_1``  4.9 um
-sfq_slice4   engine 3: ``_099545_/A``; OA211 on ``_065540_``, 3 gates later          ``spare_engine3_4_3``   3.0 um
-sfq_slice4   ``ahb_hrdata[4]`` data through OR2 with the ID read term               ``spare_dispatch_0_4``  4.6 um
-===========  =====================================================================  ======================  ========
+==========  ======================================================================  ======================  ========
+Slice       Old signal left, and the join                                           Spare cluster           Distance
+==========  ======================================================================  ======================  ========
+sfq_slice   engine 0: ``_086544_/D``; OA211 on ``_042340_``, 3 gates later          ``spare_engine0_0_7``   5.0 um
+sfq_slice   engine 1: ``_085164_/A``; OA211 on ``_033744_``, 2 gates later          ``spare_engine1_3_0``   3.7 um
+sfq_slice   engine 2: ``_088007_/B``; AO32 and AND2 on ``_036706_``, 2 gates later  ``spare_engine2_3_5``   2.2 um
+sfq_slice   ``ahb_hrdata[4]`` data through OR2 with the ID read term                ``spare_engine2_0_6``   9.3 um
+sfq_slice4  engine 0: ``_101269_/B``; OA211 on ``_045080_``, 4 gates later          ``spare_engine2_5_3``   5.8 um
+sfq_slice4  engine 1: ``_117481_/E``; OA211 on ``_060665_``, 4 gates later          ``spare_engine1_0_2``   3.4 um
+sfq_slice4  engine 2: ``_095954_/E``; OA211 on ``net4534``, 6 gates later           ``spare_dispatch_0_1``  4.9 um
+sfq_slice4  engine 3: ``_099545_/A``; OA211 on ``_065540_``, 3 gates later          ``spare_engine3_4_3``   3.0 um
+sfq_slice4  ``ahb_hrdata[4]`` data through OR2 with the ID read term                ``spare_dispatch_0_4``  4.6 um
+==========  ======================================================================  ======================  ========
 
 Each engine's term is the zero test's last net, inverted on the cluster's
 spare inverter (on engine 2 of the three-engine slice, three nets of the test
@@ -242,27 +242,24 @@ engine 2 the test ends in an OR5 (x1, 97 ps on its long wire) and an OR3 at
 714 ps, and the join's output must be back by about 746 ps. What was tried, in
 the flow's timing at SS:
 
-=====================================================================  ===================  ===================
-Patch                                                                  ``sfq_slice``        ``sfq_slice4``
-=====================================================================  ===================  ===================
-Duplicate also leaves the calendar empty, first fit                    -235.1               not run
-Plain form, first fit (an existing net at the read_valid input)        -129.2               not run
-Point and operand with the fewest logic levels                         -65.3, refused       not run
-Point and fix chosen by the released timing                            -65.3, refused       not run
-Points at a register's output first, then timing                       -116.7               -268.4
-Later join on the chain, cluster by the centre that missed resizer     +10.1                -53.1 (engines 0
-cells                                                                                       and 2: -25.9, -53.1)
-Later join, the two halves of the zero test inverted on an OA331       not chosen           -54.2 (engine 0 -4.7,
-                                                                                            engine 3 +0.4)
-Later join, products on spare gates wired as ANDs, then an OA211:     not chosen           -141.2 (engine 0),
-the two halves of the test inverted (engine 0), the 14 length                               -92.9 (engine 2)
-registers (engine 2)
-Later join, cluster nearest the chain net (the patch kept)             +10.1                -81.6
-=====================================================================  ===================  ===================
+===============================================================  ==============  ====================================
+Patch                                                            ``sfq_slice``   ``sfq_slice4``
+===============================================================  ==============  ====================================
+Duplicate also leaves the calendar empty, first fit              -235.1          not run
+Plain form, first fit (an existing net at the read_valid input)  -129.2          not run
+Point and operand with the fewest logic levels                   -65.3, refused  not run
+Point and fix chosen by the released timing                      -65.3, refused  not run
+Points at a register's output first, then timing                 -116.7          -268.4
+Later join, cluster by a centre that left out resizer cells      +10.1           -53.1 (engine 0 -25.9)
+Later join, the test's two halves inverted on an OA331           not chosen      -54.2 (engine 0 -4.7, engine 3 +0.4)
+Later join, products on spares wired as ANDs, then an OA211      not chosen      -141.2 (engine 0), -92.9 (engine 2)
+Later join, cluster nearest the chain net (the patch kept)       +10.1           -81.6
+===============================================================  ==============  ====================================
 
 "Refused" means that eqcheck against revision B's RTL did not prove the
 patched netlist (those fixes had passed random stimulus without one-hot
-patterns). The OA331 and product forms were dropped: the spare OA331 and
+patterns). The products were the two halves of the test inverted (engine 0) and the 14
+length registers (engine 2). The OA331 and product forms were dropped: the spare OA331 and
 OA332 are x1 cells, 70 to 100 ps with the slews that they met, and a product
 built next to the length registers drove its result over the engine on an x1
 gate, so both came out 30 to 140 ps worse than their estimates. A cluster

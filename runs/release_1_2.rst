@@ -88,7 +88,7 @@ recipe gives it::
 
     signoff run signoff/sfq_slice4_b.toml -j 4 --release
 
-When this record was written (18:05 UTC) it had not ended. Its checks so far::
+When this record was written (18:00 UTC) it had not ended. Its checks so far::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  frozen       10 of 10 items passed
