@@ -273,4 +273,4 @@ Release 1.2 runs
 Both slices' sign-off targets were run once from clean clones with the release
 bars (runs/release_1_2.rst). The three-engine slice gave SIGNOFF PASS at SS, TT
 and FF in both modes, with setup +28.7 ps and hold +10.3 ps, and is release
-1.2 of ``sfq_slice``. The four-engine slice's run found setup -66.6 ps at SS on engine 2 (23 of 45,692 endpoints), open as listed; every other check that had ended when this record was written passed.
+1.2 of ``sfq_slice``. The four-engine slice's run found setup -66.6 ps at SS on engine 2 (23 of 45,692 endpoints), open as listed; it ended in SIGNOFF FAIL with 28 checks passed and slack and record failed on that figure.

@@ -88,27 +88,32 @@ recipe gives it::
 
     signoff run signoff/sfq_slice4_b.toml -j 4 --release
 
-When this record was written (18:00 UTC) it had not ended. Its checks so far::
+It ran 92 minutes (16:42 to 18:14 UTC) and ended::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  frozen       10 of 10 items passed
-    PASS  equiv        6 of 6 items passed, 762 s
-    PASS  lvs          7 of 7 items passed, 1023 s
-    PASS  rtl          7 of 7 items passed, 2702 s
     PASS  bench        16 of 16 items passed
     FAIL  slack        41 of 42 items passed, 3369 s
             fail setup/func/SS: -0.066626 ns (at least 0), u_slice.g_engine[2].u_engine.u_tag.event_length[13]$_DFF_P_/QN to
             u_slice.g_engine[2].u_engine.u_dequeue.cur[4]$_SDFFE_PP0P_/D; 23 of 45692 endpoints miss, by 0.4321 ns in all [open: ...]
-    PASS  power        4 of 4 items passed, 3372 s
     PASS  ir           2 of 2 items passed, 3980 s
+    PASS  gatesim      24 of 24 items passed, 4859 s
+    PASS  drc          3 of 3 items passed, 5237 s
+    PASS  mutants      2 of 2 items passed, 5527 s
+    PASS  goals        5 of 5 items passed, 0 s
+    FAIL  record       84 of 85 items passed, 0 s
+            fail setup_slack_ns: -0.066626, recorded as 0.030509 (within 0.0182)
+    SIGNOFF FAIL sfq_slice4 (not signed off): 28 passed; failed: slack, record; not applicable: antenna, rebuilt, levels, faults
 
-and 21 checks had passed in all (size, structure, design, grid, placement,
-crossings, macros, coverage, electrical, parasitics, corners and routing
-besides those above); clocks, sdc, constrained, exceptions, gatesim, drc,
-mutants, goals and record had not ended. With the release bars an open item
-fails, so the run cannot end in SIGNOFF PASS: the four-engine slice's revision B
-is not released. Its IR drop was 1.20% on VDD and 1.28% on VSS, as in release
-1.1.
+**SIGNOFF FAIL**: the setup miss is open and listed, and with the release bars
+an open item fails; the record check failed on the same figure against
+release 1.1's row. Every other check passed, the lock among them. The
+four-engine slice's revision B is not released, and ``runs/signoff.csv`` keeps
+release 1.1's rows for it. Setup at SS +30.5 ps in release 1.1 became -66.6
+ps; hold +34.2, +20.1 and +11.6 ps at SS, TT and FF; shift setup +7.55 ns;
+core clock latency 273.9 ps and skew 46.0 ps; power 119.64 mW and IR drop 1.28%
+(9.0 mV), estimates, all as in release 1.1 within the record's 2%; mutants
+96.7% (control 95.0%).
 
 Figures
 -------

@@ -57,3 +57,5 @@ eco_b_later_slice4_first,uncommitted,7_final,-53.1,-238.0,11.5,,0,,,trial of the
 eco_b_pair_slice4,uncommitted,7_final,-54.2,-231.2,11.5,,0,,,trial of the patch script before ceba4ee: revision B ECO of sfq_slice4 with the zero test's two halves inverted on an OA331 on engines 0 2 3; engines 0 -4.7 and 3 +0.4; form dropped
 eco_b_product_slice4,uncommitted,7_final,-141.2,-5058.4,11.5,,0,,,trial of the patch script before ceba4ee: revision B ECO of sfq_slice4 with products on spare gates wired as ANDs then an OA211 (engine 0 two inverted halves; engine 2 the 14 length registers -92.9); form dropped
 eco_b_later_slice4,ceba4ee,7_final,-81.6,-895.6,11.5,,0,,,revision B ECO of sfq_slice4 kept: later join, cluster nearest the chain net; engines -25.9 +8.4 -81.6 +40.1; 9 spares; 33 nets routed
+release_1_2_sfq_slice,ceba4ee,signoff,28.7,,10.3,,0,12163.6,75995,make signoff from a clean clone with an empty home and the release bars: SIGNOFF PASS 29 checks; lock n/a in that run (no locked limits beside the clone) and passed alone after; first attempt stopped on a full disk
+release_1_2_sfq_slice4,e17237a,signoff,-66.6,-432.1,11.6,,0,,,signoff run --release from a clean clone after its make prerequisites: SIGNOFF FAIL 28 passed; slack (setup open and listed; 23 of 45692 endpoints) and record (setup figure) failed

@@ -254,13 +254,13 @@ figures are from the release 1.2 runs (runs/release_1_2.rst).
 | Against revision A (eqcheck, register by register) | refused | refused |
 | Setup at SS in the ECO's own timing | +10.1 ps (engines +10.1, +17.4, +18.0) | -81.6 ps (engines -25.9, +8.4, -81.6, +40.1) |
 | Hold at FF in the ECO's own timing | +11.1 ps | +11.5 ps |
-| Sign-off command, release bars, clean clone (runs/release_1_2.rst) | **SIGNOFF PASS**, 29 checks passed, record 29 of 29 | not ended when this record was written: 21 checks passed so far, slack failed (open, listed); with the release bars an open item fails |
+| Sign-off command, release bars, clean clone (runs/release_1_2.rst) | **SIGNOFF PASS**, 29 checks passed, record 29 of 29 | **SIGNOFF FAIL**: 28 checks passed; slack failed (setup, open and listed) and record failed on the setup figure alone (84 of 85) |
 | Setup at SS, function mode (sign-off command) | +28.7 ps (release 1.0: +30.6 ps) | -66.6 ps, worst on engine 2 (23 of 45,692 endpoints, 432 ps in all; release 1.1: +30.5 ps); open, listed |
-| Hold at SS, TT and FF (sign-off command) | +33.3, +18.3, +10.3 ps | hold items of the slack check pass (figures not read) |
-| Shift mode setup at SS (sign-off command) | +7.60 ns | shift items of the slack check pass (figures not read) |
-| Core clock latency and skew at SS (sign-off command) | 258.3 ps, 36.0 ps | clocks check not ended |
-| Power at TT, IR drop (sign-off command, estimates) | 90.08 mW, 2.69% (18.8 mV) | power check passed (figure not read); IR drop VDD 1.20%, VSS 1.28% |
-| Bench, gate-level simulation, mutants (sign-off command) | 16 of 16, 24 of 24, 93.3% (control 100%) | 16 of 16; gatesim and mutants not ended |
+| Hold at SS, TT and FF (sign-off command) | +33.3, +18.3, +10.3 ps | +34.2, +20.1, +11.6 ps |
+| Shift mode setup at SS (sign-off command) | +7.60 ns | +7.55 ns |
+| Core clock latency and skew at SS (sign-off command) | 258.3 ps, 36.0 ps | 273.9 ps, 46.0 ps |
+| Power at TT, IR drop (sign-off command, estimates) | 90.08 mW, 2.69% (18.8 mV) | 119.64 mW, 1.28% (9.0 mV) |
+| Bench, gate-level simulation, mutants (sign-off command) | 16 of 16, 24 of 24, 93.3% (control 100%) | 16 of 16, 24 of 24, 96.7% (control 95.0%) |
 
 The three-engine slice meets every target on revision B: its sign-off run
 from a clean clone of ceba4ee, with the release bars, gave **SIGNOFF PASS**,
@@ -277,7 +277,7 @@ even there; products built on the spare gates were slower still, since the
 spares' AND-OR cells are x1 and the length registers lie across the engine
 from the chain's end. With no spare flip-flop to take the test a cycle early
 and no cell resized, this is listed in `signoff/pending`, and no target is
-relaxed. The four-engine slice's sign-off run from a clean clone of e17237a, with the release bars, had passed every check that had ended but slack when this record was written (runs/release_1_2.rst); with the setup miss open it cannot end in SIGNOFF PASS. The spares hold no flip-flop, so a change that needs state
+relaxed. The four-engine slice's sign-off run from a clean clone of e17237a, with the release bars, ended in SIGNOFF FAIL: 28 checks passed, and slack (the setup miss, open) and record (its setup figure against release 1.1's) failed (runs/release_1_2.rst). The spares hold no flip-flop, so a change that needs state
 cannot be made on metal alone on these bases.
 
 Releases 1.0 and 1.1 rebuild and sign off from their own commits: clone the
