@@ -692,6 +692,24 @@ def main():
         for point, fixed_keys, fix, levels, care in chosen:
             patches.append((group, fixed_keys, point[0], point[1], (fix, levels), len(point[3]), point, care))
 
+    # spare clusters of the start layout, and places of the cells that the patch joins
+    places = {}
+    masters = {}
+    with open(args.start_def) as handle:
+        for line in handle:
+            match = re.match(r"\s*-\s+(\S+)\s+(\S+)\s+(?:\+\s+(?!PLACED|FIXED)\w+\s+\S+\s+)*\+\s+(?:PLACED|FIXED)\s+"
+                             r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+            if match:
+                name = match.group(1).replace("\\", "")
+                places[name] = (int(match.group(3)), int(match.group(4)))
+                masters[name] = match.group(2)
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", open(args.start_def).read(4000)).group(1))
+    free = defaultdict(list)
+    for name in places:
+        match = re.match(r"(spare_.*_\d+_\d+)_([A-Z0-9]+)$", name)
+        if match and match.group(2) != "tie":
+            free[match.group(2)].append((name, match.group(1)))
+
     # Joining later: where the point is an input of a chain of AND gates, each with one sink (buffers and pairs
     # of inverters pass), the old signal s is a conjunct of every net along the chain, so the fix's
     # (s | term) may join any of them in its place. The first AND gate of the chain takes a second copy of
@@ -764,6 +782,268 @@ def main():
             return 1 + inverters
         return 2 + inverters
 
+    # Rebuilding a late term: where the one operand of a join arrives late because its logic is deep or wanders
+    # over the layout, and its function over the registers and ports of its cone is a conjunction of their
+    # values, some inverted (such as a zero test of a register field), the term is built again on spare gates
+    # from those register outputs, near them. The old signal s then joins each partial conjunction p as
+    # (s | p), since s | (p1 & p2) = (s | p1) & (s | p2), so that no spare inverter and no level for s is needed.
+    def leaf_cube(operands, s_net, limit=20):
+        gates, leaves, stack, seen = [], [], [other for other, _ in operands] + [s_net], set()
+        while stack:
+            net = stack.pop()
+            if net in seen or net is None:
+                continue
+            seen.add(net)
+            driver = start.driver.get(net)
+            if driver and driver[0] in start.gates:
+                gates.append(driver[0])
+                master, pins = start.gates[driver[0]]
+                stack.extend(pins.get(pin) for pin in cells[master]["inputs"])
+            else:
+                leaves.append(net)
+            if len(leaves) > limit or len(gates) > 400:
+                return None
+        leaves.sort()
+        width = 1 << len(leaves)
+        full = (1 << width) - 1
+        value = {}
+        for index, leaf in enumerate(leaves):
+            period = 1 << (index + 1)
+            block = ((1 << (1 << index)) - 1) << (1 << index)
+            pattern = block
+            span = period
+            while span < width:
+                pattern |= pattern << span
+                span *= 2
+            value[leaf] = pattern & full
+        for gate in sorted(set(gates), key=start.position.get):
+            master, pins = start.gates[gate]
+            inputs = {pin: value.get(pins.get(pin), 0) for pin in cells[master]["inputs"]}
+            for pin, function in cells[master]["outputs"].items():
+                if pins.get(pin) is not None and function is not None:
+                    value[pins[pin]] = cells[master]["compiled"][pin](inputs, full)
+        term = full
+        for other, inverted in operands:
+            term &= value[other] ^ (full if inverted else 0)
+        if term == 0:
+            return None
+        literals = []
+        cube = full
+        for leaf in leaves:
+            if term & ~value[leaf] & full == 0:
+                literals.append((leaf, True))
+                cube &= value[leaf]
+            elif term & value[leaf] == 0:
+                literals.append((leaf, False))
+                cube &= ~value[leaf] & full
+        if cube != term:
+            return None
+        # literals that s covers: s | (l & rest) = s | rest wherever l is 1 whenever s is 0
+        old = value[s_net]
+        for literal in list(literals):
+            rest = full
+            for leaf, positive in literals:
+                if (leaf, positive) != literal:
+                    rest &= value[leaf] if positive else ~value[leaf] & full
+            if old | rest == old | term:
+                literals.remove(literal)
+                term = rest
+        return literals
+
+    # the net that carries a literal: the leaf itself, or the earliest inverter of it for an inverted one
+    def literal_net(leaf, positive):
+        if positive:
+            return leaf
+        choices = []
+        for gate, _ in start.sinks.get(leaf, []):
+            if gate in start.gates and gate_kind(start.gates[gate][0]) == "inv":
+                out = output_net(gate)
+                if out and out not in start.ports:
+                    choices.append((arrival_of(out), out))
+        return min(choices)[1] if choices else None
+
+    def place_of_net(net):
+        driver = start.driver.get(net)
+        return places.get(driver[0]) if driver else None
+
+    # A rebuilt term's gates are timed by form, with their wires by the strength of the cell that drives them:
+    # the spares AND2, OR2 and OA211 are x2 cells, the others x1, and so are the register outputs that the
+    # term taps. A tap's wire also slows the register's other paths; the ECO's own timing shows those.
+    strong_forms = ("OA211", "AND2", "OR2")
+    form_ps = {"OA211": 50.0, "AND2": 45.0, "OR2": 45.0, "AO21": 55.0, "AO32": 65.0, "OA331": 70.0, "OA332": 75.0}
+
+    def wire_delay(a, b, strong=False):
+        if a is None or b is None:
+            return wire_ps
+        return wire_ps + (0.6 if strong else 1.0) * (abs(a[0] - b[0]) + abs(a[1] - b[1])) / units
+
+    # Each spare gate serves as an AND of up to three inputs; in the roles "or2" and "or3" it also ORs the
+    # conjunction of its inputs with s, and the final gate ORs its first input with s. Pins that a form leaves
+    # out stay on the cluster's tie-low; an input left over takes a copy of another.
+    plain_pins = {"OA211": ["A1", "B", "C"], "AO32": ["A1", "A2", "A3"], "OA331": ["A1", "B1", "C1"],
+                  "OA332": ["A1", "B1", "C1"], "AND2": ["A", "B"], "AO21": ["A1", "A2"]}
+
+    def rebuild_gate_pins(form, role, inputs, s_net):
+        if role in ("and3", "and2"):
+            names = plain_pins[form]
+            return {pin: inputs[index % len(inputs)] for index, pin in enumerate(names)}
+        if role in ("or2", "or3"):
+            three = [inputs[index % len(inputs)] for index in range(3)]
+            if form == "AO21":
+                return {"A1": inputs[0], "A2": inputs[1 % len(inputs)], "B": s_net}
+            if form == "AO32":
+                return {"A1": three[0], "A2": three[1], "A3": three[2], "B1": s_net, "B2": s_net}
+            return {"A1": s_net, "A2": three[0], "B1": s_net, "B2": three[1], "C1": s_net, "C2": three[2]}
+        if role == "final1":
+            return {"A1": s_net, "A2": inputs[0], "B": inputs[1], "C": inputs[2]}
+        if role == "final2":
+            if form == "OA331":
+                return {"A1": s_net, "A2": inputs[0], "B1": s_net, "B2": inputs[1], "C1": inputs[2]}
+            return {"A1": s_net, "A2": inputs[0], "B1": s_net, "B2": inputs[1], "C1": inputs[2]}
+        fail(f"no pins for the role {role}")
+
+    role_forms = {"and3": ["OA211", "AO32", "OA331", "OA332"],
+                  "and2": ["AND2", "AO21", "OA211", "AO32", "OA331", "OA332"],
+                  "or2": ["AO21", "AO32", "OA332"], "or3": ["AO32", "OA332"],
+                  "final1": ["OA211"], "final2": ["OA331", "OA332"]}
+
+    # The tree for one join: literals grouped by place (each within 15 um of another of its group), each group
+    # ANDed in threes near its registers, and the groups farthest from the join reduced further until at most
+    # four partial conjunctions remain. The latest partial meets s on the final OA211, whose other inputs are
+    # the chain's net and the side gate (an AO21 or AO32 with s on B, or an OA332 with s in each sum) of the
+    # other partials; two partials take an OA331 instead. Each gate is the nearest free one of its role's forms, the final gate first, then the
+    # side gate, then the partial conjunctions from the join outwards.
+    def rebuild_tree(literals, s_net, chain_net, moved, pool):
+        pool = {kind: list(entries) for kind, entries in pool.items()}
+        sink_places = [places[gate] for gate, _ in moved if gate in places]
+        if not sink_places:
+            return None
+        final_at = (sum(point[0] for point in sink_places) / len(sink_places),
+                    sum(point[1] for point in sink_places) / len(sink_places))
+        # The chain's net keeps its driver and its wire to the moved sinks, so the chain arrives at the final
+        # gate when it arrived at them, and the final gate's output must meet the least time they require.
+        sink_timing = [pin_timing.get(f"{gate}/{pin}") for gate, pin in moved]
+        if any(entry is None for entry in sink_timing):
+            return None
+        chain_arrival = max(arrival for _, arrival in sink_timing)
+        required = min(slack + arrival for slack, arrival in sink_timing)
+        radius = 15 * units
+
+        def distance(a, b):
+            return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+        def centre(points):
+            return (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
+
+        def source_place(member):
+            return member.get("place") or member["at"]
+
+        items = [{"net": net, "at": place_of_net(net), "arrival": arrival_of(net)} for net in literals]
+        if any(item["at"] is None for item in items):
+            return None
+        groups = []
+        for item in sorted(items, key=lambda item: item["net"]):
+            near = [group for group in groups if any(distance(item["at"], other["at"]) <= radius for other in group)]
+            merged = [item]
+            for group in near:
+                merged += group
+                groups.remove(group)
+            groups.append(merged)
+
+        planned = []
+
+        def conjoin(members):
+            members = sorted(members, key=lambda item: -distance(item["at"], final_at))
+            partials = []
+            while members:
+                first = members.pop(0)
+                members.sort(key=lambda item: distance(item["at"], first["at"]))
+                chunk = [first] + members[:2]
+                del members[:2]
+                if len(chunk) == 1:
+                    partials.append(chunk[0])
+                    continue
+                gate = {"role": "and3" if len(chunk) == 3 else "and2", "inputs": chunk,
+                        "at": centre([member["at"] for member in chunk])}
+                planned.append(gate)
+                partials.append(gate)
+            return partials
+
+        partial_groups = [conjoin(group) for group in groups]
+        while sum(len(group) for group in partial_groups) > 4:
+            wide = [group for group in partial_groups if len(group) > 1]
+            if not wide:
+                return None
+            group = max(wide, key=lambda group: (distance(centre([member["at"] for member in group]), final_at),
+                                                 len(group)))
+            partial_groups[partial_groups.index(group)] = conjoin(group)
+        partials = [member for group in partial_groups for member in group]
+
+        def timing(gates):
+            for gate in gates:
+                gate["arrival"] = max(member["arrival"] + wire_delay(source_place(member), source_place(gate),
+                                                                     member.get("form") in strong_forms or
+                                                                     member.get("strong", False))
+                                      for member in gate["inputs"]) + form_ps.get(gate.get("form"), gate_ps)
+
+        # the latest partial, by the places planned so far, takes the final gate's own input
+        timing(planned)
+        partials.sort(key=lambda member: -member["arrival"])
+        s_item = {"net": s_net, "at": place_of_net(s_net), "arrival": arrival_of(s_net)}
+        chain_item = {"net": chain_net, "at": final_at, "arrival": chain_arrival, "strong": True}
+        if s_item["at"] is None:
+            return None
+        final = {"role": "final2" if len(partials) == 2 else "final1", "at": final_at}
+        side = None
+        if len(partials) == 2:
+            final["inputs"] = [partials[0], partials[1], chain_item]
+        elif len(partials) == 1:
+            final["inputs"] = [partials[0], chain_item, chain_item]
+        else:
+            side = {"role": "or2" if len(partials) == 3 else "or3", "inputs": partials[1:],
+                    "at": centre([member["at"] for member in partials[1:]] + [s_item["at"]])}
+            final["inputs"] = [partials[0], chain_item, side]
+
+        for gate in [final] + ([side] if side else []) + list(reversed(planned)):
+            best = None
+            for rank, form in enumerate(role_forms[gate["role"]]):
+                for name, cluster in pool.get(form, []):
+                    key = (distance(places[name], gate["at"]), rank, name)
+                    if best is None or key < best[0]:
+                        best = (key, name, cluster, form)
+            if best is None:
+                return None
+            _, name, cluster, form = best
+            pool[form].remove((name, cluster))
+            gate.update(name=name, cluster=cluster, form=form, place=places[name], net=f"eco_b_{name}")
+        timing(planned)
+        if side:
+            side["inputs"] = side["inputs"] + [s_item]
+            timing([side])
+            side["inputs"] = side["inputs"][:-1]
+        final["inputs"] = final["inputs"] + [s_item]
+        timing([final])
+        final["inputs"] = final["inputs"][:-1]
+        slack = required - final["arrival"] - wire_delay(final["place"], final_at, final["form"] in strong_forms)
+        gates = list(planned) + ([side] if side else []) + [final]
+        return {"gates": gates, "final": final, "pool": pool, "slack": slack}
+
+    def rebuild_lines(tree, s_net):
+        lines, notes = [], []
+        for gate in tree["gates"]:
+            nets = [member["net"] for member in gate["inputs"]]
+            pins = rebuild_gate_pins(gate["form"], gate["role"], nets, s_net)
+            lines.append(f"use {escape(gate['name'])}")
+            for pin, net in pins.items():
+                lines.append(f"connect {escape(gate['name'])} {pin} {escape(net)}")
+            lines.append(f"connect {escape(gate['name'])} Y {escape(gate['net'])}")
+            far_um = max(abs(gate["place"][0] - (member.get("place") or member["at"])[0]) +
+                         abs(gate["place"][1] - (member.get("place") or member["at"])[1])
+                         for member in gate["inputs"]) / units
+            notes.append(f"{gate['form']} of cluster {gate['cluster']} as {gate['role']} of {' '.join(nets)}, "
+                         f"{far_um:.1f} um from its farthest input, estimated arrival {gate['arrival']:.0f} ps")
+        return lines, notes
+
     # Of the joins whose estimated slack is at least 5 ps, the one with the fewest spare gates is taken (then
     # the most slack); where none reaches 5 ps, the one with the most slack.
     enough_ps = 5.0
@@ -777,37 +1057,37 @@ def main():
                 slack = required_at(out, out_sink) - later_arrival(fix, net, out)
                 options.append((slack, join_gates(fix, True), out, out_sink, path, fix))
             enough = [option for option in options if option[0] >= enough_ps]
+            # where no join of the term itself reaches 5 ps, the term rebuilt from the registers of its cone
+            if not enough and first:
+                literals = leaf_cube(fix[1], net)
+                nets = [literal_net(leaf, positive) for leaf, positive in literals] if literals else []
+                reached = point_reach[id(point)]
+                if nets and all(other and other not in reached and other != net for other in nets):
+                    term_names = " ".join(("!" if inverted else "") + other for other, inverted in fix[1])
+                    say(f"eco-patch: {group}: the term {term_names} is the conjunction of {len(nets)} register "
+                        f"outputs beside the old signal: {' '.join(nets)}")
+                    for out, out_sink, path in positions:
+                        moved = [out_sink] if out_sink else list(start.sinks.get(out, []))
+                        tree = rebuild_tree(nets, net, out, moved, free)
+                        if tree:
+                            options.append((tree["slack"], len(tree["gates"]), out, out_sink, path, ("rebuild", nets)))
+                enough = [option for option in options if option[0] >= enough_ps]
             if enough:
                 best = min(enough, key=lambda option: (option[1], -option[0]))
             else:
                 best = max(options, key=lambda option: (option[0], -option[1]))
             if best[2] is not None:
                 slack, gates, out, out_sink, path, term = best
-                names = " ".join(("!" if inverted else "") + other for other, inverted in term[1])
+                if term[0] == "rebuild":
+                    names = f"rebuilt from {len(term[1])} register outputs"
+                else:
+                    names = " ".join(("!" if inverted else "") + other for other, inverted in term[1])
                 say(f"eco-patch: {group}: the fix at {sink[0]}/{sink[1]} joins {len(path)} gates later, at net {out}, "
                     f"with the term {names} on {gates} spare gates: estimated slack {slack:.0f} ps against "
                     f"{levels:.0f} ps at the point")
                 entry = (group, keys, net, sink, (term, slack), affected, (first, out, out_sink))
         joined.append(entry)
     patches = joined
-
-    # spare clusters of the start layout, and places of the cells that the patch joins
-    places = {}
-    masters = {}
-    with open(args.start_def) as handle:
-        for line in handle:
-            match = re.match(r"\s*-\s+(\S+)\s+(\S+)\s+(?:\+\s+(?!PLACED|FIXED)\w+\s+\S+\s+)*\+\s+(?:PLACED|FIXED)\s+"
-                             r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
-            if match:
-                name = match.group(1).replace("\\", "")
-                places[name] = (int(match.group(3)), int(match.group(4)))
-                masters[name] = match.group(2)
-    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", open(args.start_def).read(4000)).group(1))
-    free = defaultdict(list)
-    for name in places:
-        match = re.match(r"(spare_.*_\d+_\d+)_([A-Z0-9]+)$", name)
-        if match and match.group(2) != "tie":
-            free[match.group(2)].append((name, match.group(1)))
 
     # spare cell and pins of each fix: the operands first, the old signal on the remaining inputs
     cells_of = {("or", 1): ("OR2", ["B"], ["A"]), ("or", 2): ("AO21", ["A1", "A2"], ["B"]),
@@ -821,12 +1101,32 @@ def main():
         where = f"{net} at {sink[0]}/{sink[1]}" if sink else f"net {net}"
         registers = sorted({group_of(key[1]) for key in keys})
         lines.append(f"# {group}: {len(keys)} endpoints, of {' '.join(registers)}")
-        names = " ".join(("!" if inverted else "") + other for other, inverted in operands)
         if later:
             (first_gate, carried, others), out, out_sink = later
             moved = [out_sink] if out_sink else list(start.sinks.get(out, []))
         else:
             moved = [sink] if sink else list(start.sinks.get(net, []))
+        if kind == "rebuild":
+            (first_gate, carried, others), out, out_sink = later
+            tree = rebuild_tree(operands, net, out, moved, free)
+            if not tree:
+                fail(f"{group}: the rebuilt term no longer finds its spare gates")
+            free.clear()
+            free.update(tree["pool"])
+            say(f"eco-patch: {group}: {where} leaves {first_gate}, whose pin {' '.join(carried)} takes its input "
+                f"{others[0]} again; (old signal | the conjunction of {len(operands)} register outputs) joins net "
+                f"{out} on {len(tree['gates'])} spare gates; {len(keys)} endpoints behind it, estimated slack "
+                f"{levels:.0f} ps")
+            for pin in carried:
+                lines.append(f"connect {escape(first_gate)} {pin} {escape(others[0])}")
+            gate_lines, notes = rebuild_lines(tree, net)
+            for note in notes:
+                say(f"eco-patch: {group}:   {note}")
+            lines += gate_lines
+            for moved_gate, pin in moved:
+                lines.append(f"connect {escape(moved_gate)} {pin} {escape(tree['final']['net'])}")
+            continue
+        names = " ".join(("!" if inverted else "") + other for other, inverted in operands)
         if kind == "net":
             say(f"eco-patch: {group}: {where} takes the existing net {names}, no spare gate; "
                 f"{len(keys)} endpoints behind it, estimated slack {levels:.0f} ps")

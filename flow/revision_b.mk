@@ -62,6 +62,8 @@ $(ECO_B_DIR)/patch.txt: flow/eco_patch.py $(PNR_DIR)/6_final.odb $(ECO_B_DIR)/sy
 # The patch computation on a small case: an AND chain whose first gate takes the inverted read_valid, and a
 # four-bit zero test. It must join the fix at the chain's end and write the committed patch; its check of a
 # given patch must refuse one whose join takes the wrong net and one that leaves the old signal in the chain.
+# With the zero test's timing made late, it must rebuild the term from the four registers and write the
+# committed patch_rebuild.txt, and the check must refuse that patch with one bit of the zero test left out.
 ECO_CASE := tests/cases/eco_small
 ECO_CASE_ARGS = --start $(ECO_CASE)/start.v --start-def $(ECO_CASE)/start.def --timing $(ECO_CASE)/timing.tsv \
     --target $(ECO_CASE)/target.v --liberty $(filter %_RVT_TT_nldm_211120.lib.gz %_RVT_TT_nldm_220122.lib.gz %_RVT_TT_nldm_220123.lib,$(ECO_LIBERTY))
@@ -88,6 +90,21 @@ check-eco-patch-cases:
 	  --report $(BUILD)/eco_cases/good.rpt > $(BUILD)/eco_cases/good.log 2>&1 || \
 	  { echo "check-eco-patch-cases: the check refused the good patch"; tail -3 $(BUILD)/eco_cases/good.log; exit 1; }
 	@echo "check-eco-patch-cases: passed, the fix joined at the chain's end, and the wrong net and the kept old signal were refused"
+	python3 flow/eco_patch.py $(ECO_CASE_ARGS:timing.tsv=timing_late.tsv) --patch $(BUILD)/eco_cases/patch_rebuild.txt \
+	  --report $(BUILD)/eco_cases/rebuild.rpt > $(BUILD)/eco_cases/rebuild.log 2>&1 || { cat $(BUILD)/eco_cases/rebuild.log; exit 1; }
+	@grep -q "joins 2 gates later, at net a2, with the term rebuilt from 4 register outputs" $(BUILD)/eco_cases/rebuild.rpt || \
+	  { echo "check-eco-patch-cases: with the zero test late, the term was not rebuilt"; exit 1; }
+	@cmp $(ECO_CASE)/patch_rebuild.txt $(BUILD)/eco_cases/patch_rebuild.txt || \
+	  { echo "check-eco-patch-cases: the rebuilt patch differs from $(ECO_CASE)/patch_rebuild.txt"; exit 1; }
+	@sed 's/AO32 A3 l1_qn$$/AO32 A3 l2_qn/' $(ECO_CASE)/patch_rebuild.txt > $(BUILD)/eco_cases/literal_lost.txt
+	@cmp -s $(ECO_CASE)/patch_rebuild.txt $(BUILD)/eco_cases/literal_lost.txt && \
+	  { echo "check-eco-patch-cases: literal_lost is unchanged"; exit 1; } || true
+	@if python3 flow/eco_patch.py $(ECO_CASE_ARGS) --check-patch $(BUILD)/eco_cases/literal_lost.txt \
+	    --report $(BUILD)/eco_cases/literal_lost.rpt > $(BUILD)/eco_cases/literal_lost.log 2>&1; then \
+	  echo "check-eco-patch-cases: the check passed literal_lost"; exit 1; fi
+	@grep -q "differs from the target at D r_out" $(BUILD)/eco_cases/literal_lost.log || \
+	  { echo "check-eco-patch-cases: literal_lost failed for another reason"; tail -3 $(BUILD)/eco_cases/literal_lost.log; exit 1; }
+	@echo "check-eco-patch-cases: passed, with the zero test late the term was rebuilt from the registers, and a lost bit was refused"
 
 # checks of the patched layout
 .PHONY: check-flow-b frozen-b equivalence-b equivalence-b-refused views-b
