@@ -104,8 +104,8 @@ sfq_slice4,exceptions,9
 sfq_slice4,hold_slack_ns,0.011552
 sfq_slice4,max_delays_ns,13.409
 sfq_slice4,period_ns,0.909
-sfq_slice4,power_mw,119.637
-sfq_slice4,setup_slack_ns,0.030509
-sfq_slice4,synth_cells,90537
+sfq_slice4,power_mw,119.639
+sfq_slice4,setup_slack_ns,0.015655
+sfq_slice4,synth_cells,90297
 sfq_slice4,timed_endpoints,91520
-sfq_slice4,wire_length_um,637328
+sfq_slice4,wire_length_um,637999
