@@ -455,7 +455,12 @@ runs/eco_revision_b.rst). ``make views`` writes its hand-off sets in
 ``build/eco_b/views`` and ``build/sfq_slice4/eco_b/views``. Against release
 1.0's set, read by SHA-256:
 
-* the SDC views are unchanged, because the constraints are;
+* the SDC views keep every constraint; on the three-engine slice they are
+  unchanged, and on the four-engine slice only the reference pin of the port
+  budgets differs (``u_bitmap.g_group[18].word[2]`` of engine 2 in place of
+  ``word[1]``); the constraints take the register nearest the mean clock
+  arrival, and the ECO's new extraction most likely tipped that choice to
+  the neighbouring register of the same group;
 * the abstract LEF keeps its size, pins and pin shapes; only obstruction
   rectangles on the routing layers move where the patch's wires lie (every
   line that differs is a RECT of an obstruction, in both slices);
@@ -464,12 +469,9 @@ runs/eco_revision_b.rst). ``make views`` writes its hand-off sets in
   the block's inside is retimed.
 
 The software-visible difference is ``ID[7:4]`` (1 in revision B) and the
-calendar rule of the interface document. The three-engine slice's revision B
-is signed off as release 1.2 (runs/release_1_2.rst), so its set in
-``build/eco_b/views`` is the hand-off set for that slice. The four-engine
-slice's revision B misses setup inside the block on two engines (README,
-section Revision B), so its timing models are not a sign-off view, and release
-1.1's set stands for that slice until it closes.
+calendar rule of the interface document. Revision B of both slices is signed
+off as release 1.2 (runs/release_1_2.rst), so the sets in ``build/eco_b/views``
+and ``build/sfq_slice4/eco_b/views`` are the hand-off sets of the two slices.
 
 Four-engine derivative
 ----------------------

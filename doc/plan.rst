@@ -615,15 +615,20 @@ aaff129). The outline is a setting, so the spares raise the utilization by
 half a point and move nothing else.
 
 Revision B was the first change made on them (runs/eco_revision_b.rst). It
-used 9 spares on this slice and 9 on the four-engine derivative (OA211, AO32,
-AND2, OR2 and inverters), each within 9.3 um of the logic it joined, and
-routed only the touched nets. Each engine's new term is ANDed onto the end of
-an existing chain of ANDs, whose first gate takes a second copy of one of its
-inputs in place of the old signal. Because the clusters hold no flip-flop, a
-change that needs a register, such as taking a late test a cycle early, cannot
-be made on metal alone; the four-engine derivative's remaining setup miss on
-two engines is such a case, and the spares' x1 AND-OR cells were too slow to
-build the test afresh.
+used 9 spares on this slice and 21 on the four-engine derivative, and routed
+only the touched nets. Each engine's new term is ANDed onto an existing chain
+of ANDs, whose first gate takes a second copy of one of its inputs in place of
+the old signal. On this slice and on two engines of the derivative the term is
+an existing net on the cluster's inverter (an OA211, or an AO32 and an AND2,
+each within 9.3 um of the logic it joins). On the derivative's other two
+engines that net, the end of a 14-bit zero test that wanders across the
+engine, arrived too late, so the term was built again from the 14 length
+registers' outputs on eight spares each, ANDed in threes beside the
+registers. Six of engine 2's length registers lie in the channel between its
+list macros, 35 um from the nearest cluster, since the grid places no cluster
+over a macro; their product climbs to the others on an x2 AND2. Because the clusters hold no
+flip-flop, a change that needs a register, such as taking a late test a cycle
+early, cannot be made on metal alone.
 
 Scan
 ----

@@ -5,8 +5,9 @@ Revision B changes one rule of the engine and adds a revision field to the
 slice's ``ID`` register, on the released layouts of both slices, by metal
 alone. This record gives the reason for the RTL change after freeze, the start
 databases, the patch, its route and the proof that only metal changed, and the
-timing that it reaches: the three-engine slice meets setup, and the four-engine
-one misses it on two of its four engines.
+timing that it reaches: both slices meet setup and hold in the ECO's own timing,
+the four-engine one after its late zero tests were rebuilt on spare gates from
+the length registers.
 
 Why the RTL changed after freeze
 --------------------------------
@@ -106,6 +107,29 @@ gates, else the one with the most slack. Its cluster is the nearest to the
 chain net's driver and sinks. Every engine of both slices joined at the end of
 its chain or one net before it.
 
+Rebuilding a late term. Where no place on the chain reaches 5 ps with the term
+as it is, the computation reads the term's function over the register outputs
+of its logic cone, exactly, by enumerating them (at most 20), and, where it is
+a conjunction of those outputs, some inverted, builds it again on spare gates
+from the registers themselves. Literals that ``s`` covers are dropped (the
+term ``!read_valid | zero test`` needs only the 14 length registers, since ``s``
+is ``!read_valid``). The literals are grouped by place (each within 15 um of
+another of its group) and ANDed in threes near their registers, with groups far
+from the join reduced again until at most four partial products remain. As
+``s | (p1 & p2) = (s | p1) & (s | p2)``, ``s`` is ORed into each partial product
+on the gate that takes it, so that no inverter and no level is spent on it: the
+latest partial meets ``s`` on the final OA211, whose other inputs are the chain's
+net and a side gate (AO21, AO32 with ``s`` on both B inputs, or OA332) of the other
+partials. The final gate sits at the chain net's sinks, whose arrival and
+required times in the released timing the estimate takes, and each gate is
+the nearest free spare of a form that serves its role (an AND of three nets is
+an OA211, AO32, OA331 or OA332 with its other inputs left on the cluster's
+tie-low). The estimate times each form (45 to 75 ps) and each wire by its
+driver (0.6 ps/um for the x2 spares, 1.0 for the x1 ones and for the registers
+that the term taps). On the four-engine slice this is the fix of engines 0 and
+2; the three-engine slice's joins all reach 5 ps with the term as it is, so its
+patch is unchanged (the computation writes the same ``patch.txt``).
+
 Before it writes the patch, the computation applies it to the start netlist
 and compares every shared endpoint with the resynthesized netlist on all four
 rounds, and writes nothing if one differs (``--check-patch`` runs this check
@@ -113,7 +137,10 @@ on a given patch alone). ``make check-eco-patch-cases`` runs it on a small
 case (``tests/cases/eco_small``: an AND chain with a four-bit zero test and one
 spare cluster): the fix must join at the chain's end and give the committed
 patch, and the check must refuse a copy whose join takes the wrong net and one
-that leaves ``s`` in the chain.
+that leaves ``s`` in the chain. With the zero test's timing made late
+(``timing_late.tsv``), the term must be rebuilt from the four registers and give
+the committed ``patch_rebuild.txt``, and the check must refuse that patch with
+one bit of the test left out.
 
 The patches, as ``patch.txt`` in each ECO folder gives them (distance from the
 spare to the centre of the cells it joins):
@@ -125,19 +152,54 @@ sfq_slice   engine 0: ``_086544_/D``; OA211 on ``_042340_``, 3 gates later      
 sfq_slice   engine 1: ``_085164_/A``; OA211 on ``_033744_``, 2 gates later          ``spare_engine1_3_0``   3.7 um
 sfq_slice   engine 2: ``_088007_/B``; AO32 and AND2 on ``_036706_``, 2 gates later  ``spare_engine2_3_5``   2.2 um
 sfq_slice   ``ahb_hrdata[4]`` data through OR2 with the ID read term                ``spare_engine2_0_6``   9.3 um
-sfq_slice4  engine 0: ``_101269_/B``; OA211 on ``_045080_``, 4 gates later          ``spare_engine2_5_3``   5.8 um
+sfq_slice4  engine 0: ``_101269_/B``; rebuilt term, OA211 on ``_045080_``, 4 later   ``spare_engine0_1_4``   see below
 sfq_slice4  engine 1: ``_117481_/E``; OA211 on ``_060665_``, 4 gates later          ``spare_engine1_0_2``   3.4 um
-sfq_slice4  engine 2: ``_095954_/E``; OA211 on ``net4534``, 6 gates later           ``spare_dispatch_0_1``  4.9 um
+sfq_slice4  engine 2: ``_095954_/E``; rebuilt term, OA211 on ``net4534``, 6 later   ``spare_engine2_4_4``   see below
 sfq_slice4  engine 3: ``_099545_/A``; OA211 on ``_065540_``, 3 gates later          ``spare_engine3_4_3``   3.0 um
 sfq_slice4  ``ahb_hrdata[4]`` data through OR2 with the ID read term                ``spare_dispatch_0_4``  4.6 um
 ==========  ======================================================================  ======================  ========
 
-Each engine's term is the zero test's last net, inverted on the cluster's
-spare inverter (on engine 2 of the three-engine slice, three nets of the test
-on an AO32). The three-engine slice uses 9 spare cells (2 OA211, 1 AO32, 1
-AND2, 1 OR2 and 4 INV) and the four-engine one 9 (4 OA211, 1 OR2 and 4 INV);
-no tie cell. On engine 2 of the four-engine slice the chain starts with a pair
-of inverters, which the patch leaves driving nothing (``net458``).
+On the three-engine slice and on engines 1 and 3 of the four-engine one, the
+term is the zero test's last net, inverted on the cluster's spare inverter (on
+engine 2 of the three-engine slice, three nets of the test on an AO32). On
+engines 0 and 2 of the four-engine slice the term is rebuilt from the 14
+length registers' outputs (their QN pins, which are 1 for a zero bit) on eight
+spares each; the patch computation's report gives each gate, and the ECO's own
+timing the worst setup slack at SS of the paths through its output:
+
+======  ===========================  ======================================  ========  =========
+Engine  Spare                        Role                                    Farthest  Slack
+======  ===========================  ======================================  ========  =========
+0       ``spare_engine0_2_4_AO32``   AND of bits 4, 7 and 9                  7.2 um    +171.9 ps
+0       ``spare_engine0_2_4_OA211``  AND of bits 1, 6 and 12                 10.1 um   +134.0 ps
+0       ``spare_engine0_1_4_OA331``  AND of bits 5, 8 and 10                 7.1 um    +210.0 ps
+0       ``spare_engine0_1_4_AO32``   AND of bits 0, 11 and 13                8.3 um    +87.7 ps
+0       ``spare_engine0_5_6_AO32``   AND of bits 2 and 3, across the engine  32.6 um   +62.8 ps
+0       ``spare_engine0_1_4_OA332``  AND of three partial products           13.2 um   +134.0 ps
+0       ``spare_engine0_3_4_AO32``   side gate: ``s`` OR two partials        48.1 um   +62.8 ps
+0       ``spare_engine0_1_4_OA211``  final: ``(s | p) & chain & side``       24.1 um   +34.6 ps
+2       ``spare_engine2_2_3_OA332``  AND of bits 1 to 3                      36.9 um   +60.0 ps
+2       ``spare_engine2_1_2_OA332``  AND of bits 4, 5 and 9                  34.9 um   +107.0 ps
+2       ``spare_engine0_0_4_OA331``  AND of bits 11 to 13                    7.2 um    +112.9 ps
+2       ``spare_engine2_4_4_AO32``   AND of bits 0, 7 and 10                 7.4 um    +157.5 ps
+2       ``spare_engine2_4_3_AND2``   AND of bits 6 and 8                     6.0 um    +176.7 ps
+2       ``spare_engine2_1_2_AND2``   AND of the two far partials             24.8 um   +60.0 ps
+2       ``spare_dispatch_0_0_AO32``  side gate: ``s`` OR three partials      10.0 um   +112.9 ps
+2       ``spare_engine2_4_4_OA211``  final: ``(s | p) & chain & side``       60.6 um   +18.7 ps
+======  ===========================  ======================================  ========  =========
+
+"Farthest" is the distance from the spare to its farthest input's driver
+(Manhattan, from the report); the clusters are named by the grid of the region
+that holds them, so ``spare_engine0_0_4`` lies at the edge of engine 0's region
+beside engine 2's length registers. Engine 2's bits 1 to 5 and 9 lie in the 12 um
+channel between its two list macros at the die's lower edge, where the nearest
+clusters are 35 um away; their products travel up on an AND2 (x2) to the final
+gate beside the other registers. The three-engine slice uses 9 spare cells (2 OA211, 1 AO32, 1
+AND2, 1 OR2 and 4 INV) and the four-engine one 21 (5 OA211, 6 AO32, 3 OA332,
+2 OA331, 2 AND2, 2 INV and 1 OR2). Inputs of a used spare that the patch does
+not connect stay on their cluster's tie-low net; no tie cell is used or
+moved. On engine 2 of the four-engine slice the chain starts with a pair of
+inverters, which the patch leaves driving nothing (``net458``).
 
 No cell is added, removed, moved, resized or swapped. The used spares lose
 ``dont_touch``, and no other cell does.
@@ -156,20 +218,20 @@ only gained a pin keep their wire and get a branch.
 ==========================================  ==================  ==================
 Route (``make eco-final`` at 8 threads)     ``sfq_slice``       ``sfq_slice4``
 ==========================================  ==================  ==================
-Touched nets routed                         29                  33
-Held nets unchanged (held-wire check)       76,336 of 76,336    100,070 of 100,070
+Touched nets routed                         29                  79
+Held nets unchanged (held-wire check)       76,336 of 76,336    100,036 of 100,036
 Layers with new or removed wire             M1 to M7, V1 to V6  M1 to M7, V1 to V6
 Layers unchanged                            M8, M9, V7, V8      M8, M9, V7, V8
 Router, whole-layout rule, antenna          0, 0, 0             0, 0, 0
 Open pins of touched nets                   0                   0
 Fill cells added                            0                   0
-Stage times 7_1, 7_2, 7_3 (s)               2.8, 9.8, 16.0      3.8, 18.2, 25.3
+Stage times 7_1, 7_2, 7_3 (s)               2.8, 9.8, 16.0      2.9, 13.6, 15.4
 ==========================================  ==================  ==================
 
 M1 changes only where vias land on cell pins. The route stage also reports
 new wire closer to a clock net than that net's routing rule asks, which is no
-rule violation: two places on the three-engine slice and three on the
-four-engine one, all beside fabric clock nets. The route ran up to M7, the
+rule violation: two places on the three-engine slice and five on the
+four-engine one. The route ran up to M7, the
 flow's top signal layer; a route held below M6 was not tried, so M6 and M7 are
 not among the held masks.
 
@@ -189,14 +251,13 @@ cells_added           0               0
 cells_removed         0               0
 cells_resized         0               0
 cells_moved           0               0
-nets_rerouted         29              33
+nets_rerouted         29              79
 ====================  ==============  ===============
 
 It kept base layers, clock tree, pins, pin order, outline and ports, and
 found M8, M9, V7 and V8 unchanged. The three-engine figures are from
-``make frozen-b`` on main at commit ceba4ee, the four-engine ones from the ECO
-lane of its release run (commit e17237a, section Release 1.2 runs). Both
-clean clones rebuilt ``patch.txt`` and ``7_final.def`` identical to main's.
+``make frozen-b`` on main at commit ceba4ee, the four-engine ones from ``make
+frozen-b-slice4`` on main at commit 435c580.
 
 Equivalence
 -----------
@@ -215,17 +276,19 @@ Timing
 ------
 
 Both ECOs' own timing after extraction (``7_3_final.log``), worst setup slack
-at SS of the paths through each engine's touched nets (function mode):
+at SS of the paths through each engine's touched nets (function mode); the
+four-engine figures are from ``make eco-final-slice4`` on main at commit
+435c580:
 
 =======================  ===============  ===============
 Figure                   ``sfq_slice``    ``sfq_slice4``
 =======================  ===============  ===============
-Setup WNS at SS          +10.1 ps         -81.6 ps
-Setup TNS at SS          0                -895.6 ps
-Engine 0                 +10.1 ps         -25.9 ps
-Engine 1                 +17.4 ps         +8.4 ps
-Engine 2                 +18.0 ps         -81.6 ps
-Engine 3                                  +40.1 ps
+Setup WNS at SS          +10.1 ps         +7.7 ps
+Setup TNS at SS          0                0
+Engine 0                 +10.1 ps         +15.4 ps
+Engine 1                 +17.4 ps         +7.7 ps
+Engine 2                 +18.0 ps         +8.6 ps
+Engine 3                                  +39.5 ps
 Hold at FF               +11.1 ps         +11.5 ps
 Release's setup at SS    +30.6 ps         +30.5 ps
 =======================  ===============  ===============
@@ -233,44 +296,67 @@ Release's setup at SS    +30.6 ps         +30.5 ps
 The release figures are the sign-off command's; the ECO's are the flow's,
 which read 7 to 19 ps less than the sign-off command on these layouts. On the
 three-engine slice the worst path is now engine 0's chain itself: the
-backlog's zero test through the AND chain and the OA211 to ``cur[7]``. The
-sign-off command's figures are in section Release 1.2 runs.
+backlog's zero test through the AND chain and the OA211 to ``cur[7]``. On the
+four-engine slice the worst paths are engine 1's join (its zero test through
+the OA211 to ``cur[1]``, +7.7 ps) and, on engines 2 and 0, the length
+registers' own paths to the tag unit's multiplier (``event_length[4]`` to
+``tag_increment[13]``, +8.6 ps; ``event_length[6]`` to ``tag_increment[21]``,
++15.4 ps), which the rebuilt terms' taps slowed by the load of their new
+wires; the rebuilt terms' own paths have +18.7 ps (engine 2) and +34.6 ps
+(engine 0) through their final gates. The sign-off command's figures are in
+section Release 1.2 runs.
 
-On the four-engine slice the chain ends arrive with 74 to 90 ps to spare in
-the released timing, less than the OA211 and the late zero test need: on
-engine 2 the test ends in an OR5 (x1, 97 ps on its long wire) and an OR3 at
-714 ps, and the join's output must be back by about 746 ps. What was tried, in
-the flow's timing at SS:
+Why the four-engine slice needed the rebuilt term: there the chain ends arrive
+with 74 to 90 ps to spare in the released timing, less than the OA211 and the
+late zero test need. On engine 2 the test runs from the length registers in
+the engine's upper part down to an OR4 and an OR5 in the channel at the
+lower edge and back up (the OR5 is x1, 97 ps on its long wire), so it ends in
+its OR3 at 714 ps, and the join's output must be back by about 746 ps. The
+rebuilt term starts at the registers' outputs (355 to 403 ps) and stays
+beside them, apart from the six bits in the lower channel. What was tried,
+in the flow's timing at SS:
 
-===============================================================  ==============  ====================================
-Patch                                                            ``sfq_slice``   ``sfq_slice4``
-===============================================================  ==============  ====================================
-Duplicate also leaves the calendar empty, first fit              -235.1          not run
-Plain form, first fit (an existing net at the read_valid input)  -129.2          not run
-Point and operand with the fewest logic levels                   -65.3, refused  not run
-Point and fix chosen by the released timing                      -65.3, refused  not run
-Points at a register's output first, then timing                 -116.7          -268.4
-Later join, cluster by a centre that left out resizer cells      +10.1           -53.1 (engine 0 -25.9)
-Later join, the test's two halves inverted on an OA331           not chosen      -54.2 (engine 0 -4.7, engine 3 +0.4)
-Later join, products on spares wired as ANDs, then an OA211      not chosen      -141.2 (engine 0), -92.9 (engine 2)
-Later join, cluster nearest the chain net (the patch kept)       +10.1           -81.6
-===============================================================  ==============  ====================================
+===================================================================  ==============  ==========================================
+Patch                                                                ``sfq_slice``   ``sfq_slice4``
+===================================================================  ==============  ==========================================
+Duplicate also leaves the calendar empty, first fit                  -235.1          not run
+Plain form, first fit (an existing net at the read_valid input)      -129.2          not run
+Point and operand with the fewest logic levels                       -65.3, refused  not run
+Point and fix chosen by the released timing                          -65.3, refused  not run
+Points at a register's output first, then timing                     -116.7          -268.4
+Later join, cluster by a centre that left out resizer cells          +10.1           -53.1 (engine 0 -25.9)
+Later join, the test's two halves inverted on an OA331               not chosen      -54.2 (engine 0 -4.7, engine 3 +0.4)
+Later join, products on spares wired as ANDs, then an OA211          not chosen      -141.2 (engine 0), -92.9 (engine 2)
+Later join, cluster nearest the chain net                            +10.1, kept     -81.6 (engine 0 -25.9, engine 2 -81.6)
+Rebuilt term, final gate at the chain net's driver                   not chosen      -23.6 (engine 0 +12.8, engine 2 -23.6)
+Rebuilt term, final gate at the chain net's sinks                    not needed      +7.7 (engine 0 +15.4, engine 2 +8.6), kept
+===================================================================  ==============  ==========================================
 
 "Refused" means that eqcheck against revision B's RTL did not prove the
 patched netlist (those fixes had passed random stimulus without one-hot
-patterns). The products were the two halves of the test inverted (engine 0) and the 14
-length registers (engine 2). The OA331 and product forms were dropped: the spare OA331 and
-OA332 are x1 cells, 70 to 100 ps with the slews that they met, and a product
-built next to the length registers drove its result over the engine on an x1
-gate, so both came out 30 to 140 ps worse than their estimates. A cluster
-chosen by a wire-length estimate was also tried; it changed the three-engine
-slice's clusters, and it was not carried further. The four-engine misses stand
-in ``signoff/pending``. No target is relaxed, and no base layer changes.
+patterns). The earlier products were the two halves of the test inverted
+(engine 0) and the 14 length registers (engine 2), each built whole and then
+joined by an OA211 at the chain: the spare OA331 and OA332 are x1 cells, 70 to
+100 ps with the slews that they met, and a product built next to the length
+registers drove its result over the engine on an x1 gate, so both came out 30
+to 140 ps worse than their estimates. The kept form differs in three ways: it
+ORs ``s`` into each partial product instead of adding a level for it, it puts
+the final gate at the chain net's sinks, which on engine 2 lie beside the
+registers, so that the chain's own strong driver carries the long wire, and it
+times the spares by their form and drive. Its first version put the final
+gate at the chain net's driver, so that engine 2's chosen net was one gate
+earlier, at the dispatcher, 110 um from the lower channel: -23.6 ps. In the
+three-engine slice every join reaches 5 ps with the term as it is, so no term
+is rebuilt and its patch is the one released. No target is relaxed, and no
+base layer changes.
 
 Release 1.2 runs
 ----------------
 
-Both slices' sign-off targets were run once from clean clones with the release
+Both slices' sign-off targets were run from clean clones with the release
 bars (runs/release_1_2.rst). The three-engine slice gave SIGNOFF PASS at SS, TT
-and FF in both modes, with setup +28.7 ps and hold +10.3 ps, and is release
-1.2 of ``sfq_slice``. The four-engine slice's run found setup -66.6 ps at SS on engine 2 (23 of 45,692 endpoints), open as listed; it ended in SIGNOFF FAIL with 28 checks passed and slack and record failed on that figure.
+and FF in both modes at ceba4ee, with setup +28.7 ps and hold +10.3 ps. The
+four-engine slice's first run, at e17237a, found setup -66.6 ps at SS on
+engine 2 and ended in SIGNOFF FAIL; its second, at ed88728 with the rebuilt
+zero tests, gave SIGNOFF PASS (30 checks, record 85 of 85), with setup +15.7 ps
+and hold +11.6 ps. Both are release 1.2.

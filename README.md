@@ -35,14 +35,13 @@ south edge's centre between engines 2 and 3.
 
 The slice is signed off at its targets as release 1.0, and the derivative as
 release 1.1; the runs and their figures are below. Revision B of both, a
-metal-only change of those layouts, is built. The three-engine slice's revision B is signed off as release 1.2;
-the four-engine slice's misses setup on two of its four engines and is not
-released (section Revision B).
+metal-only change of those layouts, is signed off as release 1.2 (sections
+Revision B and Release 1.2).
 
 | Revision | `ID[7:4]` | Layouts | Change | State |
 |---|---|---|---|---|
 | A | 0 | releases 1.0 (`sfq_slice`, aaff129) and 1.1 (`sfq_slice4`, 17fff69) | first release | signed off |
-| B | 1 | revision A's base layers with a patch on metal and spare gates | an event of length 0 leaves the engine's calendar empty, as the interface document gives; revision field in `ID` | `sfq_slice`: signed off, release 1.2; `sfq_slice4`: misses setup on engines 0 and 2, not released |
+| B | 1 | revision A's base layers with a patch on metal and spare gates | an event of length 0 leaves the engine's calendar empty, as the interface document gives; revision field in `ID` | signed off, release 1.2 (`sfq_slice` from ceba4ee, `sfq_slice4` from ed88728) |
 
 ## Targets and results
 
@@ -238,52 +237,95 @@ only the touched nets with every other wire held, and write the ECO's
 database, fill and GDS in `build/eco_b` and `build/sfq_slice4/eco_b`. Each
 engine's fix joins the end of the engine's chain of ANDs from `read_valid` to
 the granularity write, where the 14-bit zero test of the event's length meets
-the most slack. The run record is runs/eco_revision_b.rst. The ECO figures
-below are from commit ceba4ee (the three-engine slice's `make eco-final`,
-`check-flow-b`, `frozen-b`, `equivalence-b` and `equivalence-b-refused` on
-main; the four-engine slice's from its release run's ECO lane); the sign-off
-figures are from the release 1.2 runs (runs/release_1_2.rst).
+the most slack. On engines 0 and 2 of the four-engine slice that test still
+arrives too late there, so the patch computation builds the term again from the
+14 length registers' outputs on eight spare gates each, beside the registers.
+The run record is runs/eco_revision_b.rst. The three-engine slice's ECO
+figures are from commit ceba4ee (`make eco-final`, `check-flow-b`, `frozen-b`,
+`equivalence-b` and `equivalence-b-refused` on main); the four-engine slice's
+are from commit 435c580 (`make eco-final-slice4`, `check-flow-b-slice4` and
+`frozen-b-slice4` on main, and equivalence from its release clone's ECO lane);
+the sign-off figures are from the release 1.2 runs (runs/release_1_2.rst).
 
 | Check | `sfq_slice` | `sfq_slice4` |
 |---|---|---|
 | Cells added, removed, resized, moved (sign-off's frozen check) | 0, 0, 0, 0 | 0, 0, 0, 0 |
-| Nets rerouted | 29 | 33 |
+| Spare cells used | 9 | 21 |
+| Nets rerouted | 29 | 79 |
 | Masks changed | M1 to M7, V1 to V6 (M8, M9, V7, V8 held) | M1 to M7, V1 to V6 (M8, M9, V7, V8 held) |
 | Router and rule violations | 0 | 0 |
 | Patched netlist against revision B's RTL (eqcheck) | equivalent | equivalent |
 | Against revision A (eqcheck, register by register) | refused | refused |
-| Setup at SS in the ECO's own timing | +10.1 ps (engines +10.1, +17.4, +18.0) | -81.6 ps (engines -25.9, +8.4, -81.6, +40.1) |
+| Setup at SS in the ECO's own timing | +10.1 ps (engines +10.1, +17.4, +18.0) | +7.7 ps (engines +15.4, +7.7, +8.6, +39.5) |
 | Hold at FF in the ECO's own timing | +11.1 ps | +11.5 ps |
-| Sign-off command, release bars, clean clone (runs/release_1_2.rst) | **SIGNOFF PASS**, 29 checks passed, record 29 of 29 | **SIGNOFF FAIL**: 28 checks passed; slack failed (setup, open and listed) and record failed on the setup figure alone (84 of 85) |
-| Setup at SS, function mode (sign-off command) | +28.7 ps (release 1.0: +30.6 ps) | -66.6 ps, worst on engine 2 (23 of 45,692 endpoints, 432 ps in all; release 1.1: +30.5 ps); open, listed |
-| Hold at SS, TT and FF (sign-off command) | +33.3, +18.3, +10.3 ps | +34.2, +20.1, +11.6 ps |
-| Shift mode setup at SS (sign-off command) | +7.60 ns | +7.55 ns |
-| Core clock latency and skew at SS (sign-off command) | 258.3 ps, 36.0 ps | 273.9 ps, 46.0 ps |
-| Power at TT, IR drop (sign-off command, estimates) | 90.08 mW, 2.69% (18.8 mV) | 119.64 mW, 1.28% (9.0 mV) |
-| Bench, gate-level simulation, mutants (sign-off command) | 16 of 16, 24 of 24, 93.3% (control 100%) | 16 of 16, 24 of 24, 96.7% (control 95.0%) |
-
-The three-engine slice meets every target on revision B: its sign-off run
-from a clean clone of ceba4ee, with the release bars, gave **SIGNOFF PASS**,
-and it is release 1.2 of `sfq_slice`. Its `runs/signoff.csv` rows for the
-figures that moved (setup slack, synthesized cells, wire length, power) were
-renewed from main's build of the same commit by `signoff run
-signoff/sfq_slice_b.toml --only slack,size,routing,power --record`; the other
-rows are release 1.0's, which the release run's record check found within 2%.
-
-Open: the four-engine slice's setup. Each engine's fix joins the end of its
-chain of ANDs, which met setup on engines 1 and 3, but on engines 0 and 2 the
-zero test itself (an OR tree that ends in an OR5 and an OR3) arrives too late
-even there; products built on the spare gates were slower still, since the
-spares' AND-OR cells are x1 and the length registers lie across the engine
-from the chain's end. With no spare flip-flop to take the test a cycle early
-and no cell resized, this is listed in `signoff/pending`, and no target is
-relaxed. The four-engine slice's sign-off run from a clean clone of e17237a, with the release bars, ended in SIGNOFF FAIL: 28 checks passed, and slack (the setup miss, open) and record (its setup figure against release 1.1's) failed (runs/release_1_2.rst). The spares hold no flip-flop, so a change that needs state
-cannot be made on metal alone on these bases.
 
 Releases 1.0 and 1.1 rebuild and sign off from their own commits: clone the
 release commit (aa34533 or cb40620) and run `make signoff` or `make
 signoff-slice4` there; their records are runs/release_1_0.rst and
 runs/release_1_1.rst.
+
+The spares hold no flip-flop, so a change that needs state cannot be made on
+metal alone on these bases.
+
+## Release 1.2
+
+Release 1.2 is revision B of both slices: `sfq_slice` at commit ceba4ee and
+`sfq_slice4` at commit ed88728, each the released layout of revision A with
+the patch above; later commits add records and documents only. `make signoff`
+and `make signoff-slice4` rebuild each from committed files (revision A's
+base, the patch and its route) and end in the sign-off command on revision B
+with the release bars. Each was run once from a clean clone with an empty home
+and gave **SIGNOFF PASS** (runs/release_1_2.rst). The hand-off sets are
+`build/eco_b/views` and `build/sfq_slice4/eco_b/views` (`make views`); the
+integration notes say which views differ from releases 1.0 and 1.1.
+
+| Sign-off command, release bars, clean clone | `sfq_slice` | `sfq_slice4` |
+|---|---|---|
+| Verdict | **SIGNOFF PASS**, 29 checks passed, record 29 of 29 | **SIGNOFF PASS**, 30 checks passed, record 85 of 85 |
+| Setup at SS, function mode | +28.7 ps (release 1.0: +30.6 ps) | +15.7 ps (release 1.1: +30.5 ps) |
+| Hold at SS, TT and FF | +33.3, +18.3, +10.3 ps | +34.3, +20.1, +11.6 ps |
+| Shift mode setup at SS | +7.60 ns | +7.55 ns |
+| Core clock latency and skew at SS | 258.3 ps, 36.0 ps | 274.8 ps, 46.0 ps |
+| Power at TT, IR drop (estimates) | 90.08 mW, 2.69% (18.8 mV) | 119.64 mW, 1.28% (9.0 mV) |
+| Bench, gate-level simulation, mutants | 16 of 16, 24 of 24, 93.3% (control 100%) | 16 of 16, 24 of 24, 96.7% (control 95.0%) |
+| Frozen against the released layout | 10 of 10, 29 nets rerouted | 10 of 10, 79 nets rerouted |
+
+The three-engine slice's worst setup path runs through engine 1's new join
+(`event_length[1]`, through the zero test and the OA211, to `cur[1]`). The
+four-engine slice's is `event_length[4]` to `tag_increment[13]` in engine 2:
+a path of release 1.1 that the rebuilt term's tap on that register slowed by
+the load of its new wire. Each slice's `runs/signoff.csv` rows for the figures
+that moved (setup slack, synthesized cells, wire length, power) were renewed
+from main's build by `signoff run signoff/<slice>_b.toml --only
+slack,size,routing,power --record` (the three-engine slice's at ceba4ee, the
+four-engine slice's at 435c580, the same layout as ed88728); the release runs'
+record checks compared against the rows of releases 1.0 and 1.1, and every
+figure lay within its tolerance.
+
+Closed: every check of the sign-off command on revision B of both slices, in
+function and shift mode at SS, TT and FF, with every goal, the outline goal
+and the frozen check; equivalence of each patched netlist with revision B's
+RTL and its refusal against revision A's; the project's held-wire, flow,
+X-propagation and view checks on the patched layouts.
+
+Open or resting on estimates:
+
+- The SRAMs have typical views only, so paths through them, the power and the
+  IR drop are estimates, and their GDS cells are empty.
+- DRC ran on a sample of windows (56 of 280 and 74 of 368). LVS traced metal
+  and vias and extracted no device.
+- The rtl check rests 72 of 49,800 and 96 of 66,071 compare points on random
+  cycles; the crossing search ran in function mode only.
+- Mutants: the four-engine slice's survivors are release 1.1's (mutants 9
+  and 91, verification document, section Four-engine mutants); the
+  three-engine slice's two are listed by the command.
+- The patch computation chose its joins by its own delay estimate; the figures
+  above are measured on the routed layouts.
+
+Known weaknesses: the four-engine slice's setup margin is +15.7 ps, half of
+release 1.1's, and its worst path is a register path slowed by a tap of the
+rebuilt term; the spares on engine 2 reach into the channel between two macros
+over 35 um of wire.
 
 ## Building
 
