@@ -61,3 +61,4 @@ release_1_2_sfq_slice,ceba4ee,signoff,28.7,,10.3,,0,12163.6,75995,make signoff f
 release_1_2_sfq_slice4,e17237a,signoff,-66.6,-432.1,11.6,,0,,,signoff run --release from a clean clone after its make prerequisites: SIGNOFF FAIL 28 passed; slack (setup open and listed; 23 of 45692 endpoints) and record (setup figure) failed
 eco_b_rebuild_driver_slice4,uncommitted,7_final,-23.6,-47.2,11.5,,0,,,trial of the patch script before 435c580: revision B ECO of sfq_slice4 with the zero test rebuilt from the length registers on engines 0 and 2 and the final gate at the chain net's driver (engine 2 joined at _052371_ by the dispatcher); engines +12.8 +7.7 -23.6 +39.5
 eco_b_rebuild_slice4,435c580,7_final,7.7,0.0,11.5,,0,,,revision B ECO of sfq_slice4 kept: zero test rebuilt from the length registers on engines 0 and 2 with the final gate at the chain net's sinks; engines +15.4 +7.7 +8.6 +39.5; 21 spares; 79 nets routed; frozen 10 of 10 on main
+ci_release_1_2,2f17c4f,ci,,,,,,,,.ci/run from a clean clone with an empty home alone on the machine with the rebuilt terms: passed in 2156 s; patch.txt and 7_final.def of both slices identical to main's build (7_final.def MD5 5014249a and 65d813ed)

@@ -335,10 +335,11 @@ each the revision B lane after the released layout. A dry run of commit 12f44cd
 from a clean clone with an empty home passed in 44 minutes (2,643 s), with a
 sign-off slack run beside it for part of the time; its patches and ECO DEFs
 were identical to those built on main (runs/runs.csv). Before revision B, a
-dry run of 41dfa76 alone on the machine passed in 24 minutes. The later join and the
-patch computation's small case came after 12f44cd; no dry run of `make ci` was
-made on them, but the release runs of ceba4ee and e17237a ran the same ECO
-lanes from clean clones (runs/release_1_2.rst).
+dry run of 41dfa76 alone on the machine passed in 24 minutes. A dry run of
+commit 2f17c4f, with the later join, the rebuilt terms and the patch
+computation's small cases, passed from a clean clone with an empty home alone
+on the machine in 36 minutes (2,156 s); its patches and ECO DEFs of both slices
+were identical to main's.
 
 | Target | What it does |
 |---|---|
@@ -351,7 +352,7 @@ lanes from clean clones (runs/release_1_2.rst).
 | `make model` | the Murphi ordering models (outside CI) |
 | `make views` | revision B's hand-off views of both slices in `build/eco_b/views` and `build/sfq_slice4/eco_b/views` (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC for both modes); `make slice-views` writes revision A's; see `doc/integration.rst` |
 | `make eco-final` | revision B's patch, its route with every other wire held, fill and GDS, in `build/eco_b` |
-| `make check-eco-patch-cases` | the patch computation on a small case (`tests/cases/eco_small`): the later join and the refusal of two wrong patches |
+| `make check-eco-patch-cases` | the patch computation on a small case (`tests/cases/eco_small`): the later join, the refusal of two wrong patches, the term rebuilt from the registers when the zero test is late, and the refusal of that patch with a bit left out |
 | `make signoff` | the whole flow from a clean build, revision B's ECO, the project's own checks, the views, equivalence and the sign-off command on revision B with the release bars |
 | `make signoff-record` | the same, with the sign-off command renewing `runs/signoff.csv` instead of the release bars |
 | `make picture`, `make floorplan-picture` | the layout picture and the specification's floorplan figure |
