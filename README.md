@@ -274,8 +274,9 @@ Release 1.2 is revision B of both slices: `sfq_slice` at commit ceba4ee and
 the patch above; later commits add records and documents only. `make signoff`
 and `make signoff-slice4` rebuild each from committed files (revision A's
 base, the patch and its route) and end in the sign-off command on revision B
-with the release bars. Each was run once from a clean clone with an empty home
-and gave **SIGNOFF PASS** (runs/release_1_2.rst). The hand-off sets are
+with the release bars. Run from a clean clone with an empty home at its
+release commit, each gave **SIGNOFF PASS** (runs/release_1_2.rst, which also
+gives the four-engine slice's earlier run at e17237a, which failed on setup). The hand-off sets are
 `build/eco_b/views` and `build/sfq_slice4/eco_b/views` (`make views`); the
 integration notes say which views differ from releases 1.0 and 1.1.
 
