@@ -33,7 +33,9 @@ module sfq_ahb #(
   input  logic        core_busy
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5346_5100 + 32'(ENGINES);
+  // ID[7:4] is the revision, 0 for revision A
+  localparam logic [3:0]  REVISION = 4'd1;
+  localparam logic [31:0] ID_VALUE = {24'h53_4651, REVISION, 4'(ENGINES)};
 
   typedef enum logic [2:0] {
     BUS_IDLE,

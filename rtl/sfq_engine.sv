@@ -282,7 +282,9 @@ module sfq_engine #(
   logic        parity_flag;
   logic        calendar_empty;
 
-  assign calendar_empty = !backlog_any && !read_valid;
+  // An event of length 0 is dropped in its read cycle and leaves the calendar empty. Any other event keeps
+  // it busy there, a duplicate too: the backlog lookup that tells one apart is too slow for this path.
+  assign calendar_empty = !backlog_any && !(read_valid && !drop_zero);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
