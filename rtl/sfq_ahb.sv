@@ -1,7 +1,7 @@
 // AHB-Lite slave of the slice, in the fabric domain.
-// It serves word transfers only, answers the fabric registers ID and STATUS without wait states, and passes every other access to the register crossing, holding HREADYOUT low until the core answers.
+// It samples every address phase that HSEL, HREADY and HTRANS select, serves word transfers only, answers the fabric registers ID and STATUS without wait states, and passes every other access to the register crossing, holding HREADYOUT low until the core answers.
 // Wrong sizes, misaligned addresses, writes to ID and core accesses while the core is busy end in the two-cycle ERROR response, as does every access that the core answers with an error.
-// All response outputs come from registers, and the fabric reset forces the bus to ready and OKAY at once, then holds HREADYOUT low from the pin's release until the slave leaves reset.
+// All response outputs come from registers, and the fabric reset forces the bus to ready and OKAY at once, then holds HREADYOUT low from the pin's release until the slave leaves reset; outside its own data phases HREADYOUT is 1.
 module sfq_ahb #(
   parameter int ENGINES = 4
 ) (
@@ -34,7 +34,7 @@ module sfq_ahb #(
 );
 
   // ID[7:4] is the revision, 0 for revision A
-  localparam logic [3:0]  REVISION = 4'd1;
+  localparam logic [3:0]  REVISION = 4'd2;
   localparam logic [31:0] ID_VALUE = {24'h53_4651, REVISION, 4'(ENGINES)};
 
   typedef enum logic [2:0] {
@@ -42,7 +42,8 @@ module sfq_ahb #(
     BUS_ERROR_FIRST,
     BUS_ERROR_SECOND,
     BUS_ISSUE,
-    BUS_WAIT
+    BUS_WAIT,
+    BUS_SETTLE
   } bus_state_t;
 
   bus_state_t  state;
@@ -51,6 +52,23 @@ module sfq_ahb #(
   logic        status_write;
   logic        core_reset_seen;
 
+  // settling after reset
+  // The core's busy flag and reset reach this domain through two-flop synchronizers that restart with this reset,
+  // so for three edges they do not yet carry values taken after the reset. The fabric registers are answered at
+  // once meanwhile, and only a core access's own data phase is stretched until then.
+  logic [1:0] settle_count;
+  logic       settled;
+
+  assign settled = settle_count == 2'd3;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle_count <= 2'd0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 2'd1;
+    end
+  end
+
   // address phase decode
   logic        accept;
   logic        word_transfer;
@@ -58,16 +76,22 @@ module sfq_ahb #(
   logic        is_id;
   logic        is_status;
   logic        access_error;
+  logic        format_error;
+  logic        core_access;
   logic [31:0] fabric_rdata;
 
-  assign accept        = hreadyout_q && ahb_hsel && ahb_hready && ahb_htrans[1];
+  // HREADY is the bus's: while this slave stretches its own data phase it is low, so no address phase is taken then.
+  assign accept        = ahb_hsel && ahb_hready && ahb_htrans[1];
   assign word_transfer = ahb_hsize == 3'd2 && ahb_haddr[1:0] == 2'd0;
   assign slice_block   = ahb_haddr[15:12] == 4'd0;
   assign is_id         = slice_block && ahb_haddr[11:0] == 12'h000;
   assign is_status     = slice_block && ahb_haddr[11:0] == 12'h004;
 
-  // The core decodes its own offsets, so only what the fabric can judge alone is refused here.
-  assign access_error = !word_transfer || (is_id && ahb_hwrite) || (!is_id && !is_status && core_busy);
+  // The core decodes its own offsets, so only what the fabric can judge alone is refused here. The busy flag is
+  // judged only once it carries a value taken after the reset; until then a core access waits (BUS_SETTLE).
+  assign format_error = !word_transfer || (is_id && ahb_hwrite);
+  assign core_access  = !format_error && !is_id && !is_status;
+  assign access_error = format_error || (core_access && settled && core_busy);
 
   always_comb begin
     if (is_id) begin
@@ -96,10 +120,19 @@ module sfq_ahb #(
             state <= BUS_IDLE;
           end
         end
+        BUS_SETTLE: begin
+          if (settled && core_busy) begin
+            state <= BUS_ERROR_FIRST;
+          end else if (settled) begin
+            state <= BUS_ISSUE;
+          end
+        end
         default: begin
           if (accept && access_error) begin
             state <= BUS_ERROR_FIRST;
-          end else if (accept && !is_id && !is_status) begin
+          end else if (accept && core_access && !settled) begin
+            state <= BUS_SETTLE;
+          end else if (accept && core_access) begin
             state <= BUS_ISSUE;
           end else begin
             state <= BUS_IDLE;
@@ -109,26 +142,10 @@ module sfq_ahb #(
     end
   end
 
-  // settling after reset
-  // The core's busy flag and reset reach this domain through two-flop synchronizers that restart with this reset,
-  // so the slave stays not ready for three edges, until they carry values taken after the reset.
-  logic [1:0] settle_count;
-  logic       settled;
-
-  assign settled = settle_count == 2'd3;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      settle_count <= 2'd0;
-    end else if (!settled) begin
-      settle_count <= settle_count + 2'd1;
-    end
-  end
-
   // response registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hreadyout_q <= 1'b0;
+      hreadyout_q <= 1'b1;
       hresp_q     <= 1'b0;
       ahb_hrdata  <= '0;
     end else begin
@@ -138,7 +155,7 @@ module sfq_ahb #(
           hresp_q     <= 1'b1;
           ahb_hrdata  <= '0;
         end
-        BUS_ISSUE: begin
+        BUS_ISSUE, BUS_SETTLE: begin
           hreadyout_q <= 1'b0;
           hresp_q     <= 1'b0;
           ahb_hrdata  <= '0;
@@ -149,16 +166,16 @@ module sfq_ahb #(
           ahb_hrdata  <= cfg_ack && !cfg_error && !cfg_write ? cfg_rdata : 32'd0;
         end
         default: begin
-          hreadyout_q <= settled && (!accept || (!access_error && (is_id || is_status)));
+          hreadyout_q <= !accept || (!access_error && !core_access);
           hresp_q     <= accept && access_error;
-          ahb_hrdata  <= accept && !access_error && (is_id || is_status) && !ahb_hwrite ? fabric_rdata : 32'd0;
+          ahb_hrdata  <= accept && !access_error && !core_access && !ahb_hwrite ? fabric_rdata : 32'd0;
         end
       endcase
     end
   end
 
   // In reset the bus sees ready and OKAY. Once the pin is released, HREADYOUT stays low until the synchronized
-  // reset follows, so a transfer started in the first cycle after the reset waits instead of being lost.
+  // reset follows; from then on it is 1 outside the slave's own data phases.
   assign ahb_hreadyout = rst_n ? hreadyout_q : !rst_n_pin;
   assign ahb_hresp     = hresp_q && rst_n;
 
@@ -178,14 +195,14 @@ module sfq_ahb #(
     if (!rst_n) begin
       status_write <= 1'b0;
     end else begin
-      status_write <= accept && !access_error && is_status && ahb_hwrite;
+      status_write <= accept && !format_error && is_status && ahb_hwrite;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_reset_seen <= 1'b1;
-    end else if (core_busy) begin
+    end else if (core_busy && settled) begin
       core_reset_seen <= 1'b1;
     end else if (status_write && ahb_hwdata[1]) begin
       core_reset_seen <= 1'b0;

@@ -10,7 +10,10 @@ module sfq_tag (
   input  logic        enq_take,
   input  logic [7:0]  enq_queue,
   input  logic [13:0] enq_length,
+  // An event's new flag does not change how its start tag is taken: every stored tag is judged by its age.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        enq_new,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic [23:0] state_finish,
   input  logic [15:0] state_weight,
@@ -63,7 +66,6 @@ module sfq_tag (
   // event, held from k + 1 to k + 4
   logic        event_clk;
   logic [13:0] event_length;
-  logic        event_new;
 
   sfq_icg u_event_icg (
     .clk         (clk),
@@ -75,7 +77,6 @@ module sfq_tag (
   always_ff @(posedge event_clk) begin
     read_queue   <= enq_queue;
     event_length <= enq_length;
-    event_new    <= enq_new;
   end
 
   // An event taken in its queue's commit cycle finds the backlog bit already cleared at k + 1, so the
@@ -200,7 +201,7 @@ module sfq_tag (
   assign clamp_start    = virtual_time + (24'd1023 << granularity);
   assign later          = lead != '0 && !lead[23];
 
-  // A new event trusts its stored tag by age. A tag of this epoch or the last counts if it leads V, and an older one only if it leads by less than an epoch.
+  // Every event trusts its stored tag by age, a requeue as a new event. A tag of this epoch or the last counts if it leads V, and an older one only if it leads by less than an epoch.
   // In the shift cycle the vectors are read as shifted, because a tag three epochs back can wrap round to look less than an epoch ahead.
   logic recent_epoch;
   logic older_epoch;
@@ -214,7 +215,6 @@ module sfq_tag (
       older_epoch  = age_older[read_queue];
     end
     if (stored_bad) use_stored = 1'b0;
-    else if (!event_new) use_stored = later;
     else if (recent_epoch) use_stored = later;
     else if (older_epoch) use_stored = lead[23:22] == 2'b00;
     else use_stored = 1'b0;
