@@ -29,22 +29,22 @@ SLICE4 := TOP=sfq_slice4 ENGINES= DESIGN=design_slice4.json BUILD=$(BUILD)/sfq_s
 -include tools/*.mk
 -include flow/*.mk
 
-# Continuous integration, in about half an hour: for each slice, the sign-off's source checks on revision B,
-# the memory release, the flow at full size through GDS, its early sign-off, the project's own checks, the
-# hand-off views and their check, and equivalence of the routed netlist with the RTL; then revision B's patch
-# and route on that layout with its own checks; mutants and coverage for the three-engine slice.
+# Continuous integration, in about half an hour: for each slice, the sign-off's source checks, the memory
+# release, the flow at full size through GDS, its early sign-off, the project's own checks, the hand-off views
+# and their check, and equivalence of the routed netlist with the RTL; mutants and coverage for the
+# three-engine slice.
 # The two slices run side by side after the shared kit is built, CI_JOBS recipes at a time across both.
 CI_JOBS ?= 4
-.PHONY: ci ci-level ci-bench ci-release ci-flow ci-early ci-checks ci-equivalence ci-eco check-flow check-flow-cases signoff
+.PHONY: ci ci-level ci-bench ci-release ci-flow ci-early ci-checks ci-equivalence check-flow check-flow-cases signoff
 ci:
 	$(MAKE) --no-print-directory kit
 	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target ci-level-slice4 ci-level
 
-ci-level: ci-bench ci-flow ci-release ci-early ci-checks ci-equivalence ci-eco
+ci-level: ci-bench ci-flow ci-release ci-early ci-checks ci-equivalence
 
 CI_BENCH_CHECKS ?= lock,design,bench,mutants,coverage
-ci-bench: revision-b
-	signoff run signoff/$(TOP)_b.toml --only $(CI_BENCH_CHECKS)
+ci-bench:
+	signoff run signoff/$(TOP).toml --only $(CI_BENCH_CHECKS) --out $(BUILD)/signoff/bench
 
 # The release check reads every netlist that the flow wrote, so it waits for the flow.
 ci-release: ci-flow
@@ -63,18 +63,12 @@ ci-equivalence: $(BUILD)/pnr/6_final.odb
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(BUILD)/pnr/6_final.v EQUIVALENCE_NAME=equivalence_final
 	$(MAKE) --no-print-directory equivalence-fault
 
-# Revision B on the released layout: the patch and its route, its routing and timing held to signoff/pending,
-# the held wiring and its refusal of a moved wire, the patch computation on a small case and its refusals,
-# the frozen check, equivalence of the patched netlist with revision B's RTL and its refusal against revision A's,
-# the four-state reset check and the hand-off views.
-ci-eco: eco-final check-flow-b check-held-wires-cases check-eco-patch-cases frozen-b equivalence-b equivalence-b-refused xcheck-b views-b
-
-# make views writes revision B's hand-off sets of both slices, each in its slice's ECO folder.
+# make views writes the hand-off sets of both slices, in build/views and build/sfq_slice4/views.
 .PHONY: views
 ifeq ($(TOP),sfq_slice)
-views: views-b views-b-slice4
+views: slice-views slice-views-slice4
 else
-views: views-b
+views: slice-views
 endif
 
 # Routing and timing of the last stage, held to signoff/pending
@@ -95,13 +89,13 @@ check-flow-cases:
 	    tests/cases/flow_eco_unchanged.log /dev/null
 	@echo "check-flow-cases: passed, the negative hold slack and the ECO's violations were refused"
 
-# The whole sign-off of revision B: every stage of the released layout from a clean build, its patch and route,
-# the project's own checks, then the sign-off command with the release bars, which fail on any open item or
-# unmet goal. The release bars compare the figures with runs/signoff.csv, which signoff-record renews in a
-# run of its own, without the bars. Releases 1.0 and 1.1 (revision A) sign off from their own commits.
+# The whole sign-off: every stage of the layout from a clean build, the project's own checks, the views and
+# equivalence, then the sign-off command with the release bars, which fail on any open item or unmet goal.
+# The release bars compare the figures with runs/signoff.csv, which signoff-record renews in a run of its own,
+# without the bars. Earlier releases sign off from their own commits.
 .PHONY: signoff-record
-signoff: ci-flow ci-release ci-checks ci-equivalence ci-eco
-	signoff run signoff/$(TOP)_b.toml -j $(SIGNOFF_JOBS) --release
+signoff: ci-flow ci-release ci-checks ci-equivalence
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --release
 
-signoff-record: ci-flow ci-release ci-checks ci-equivalence ci-eco
-	signoff run signoff/$(TOP)_b.toml -j $(SIGNOFF_JOBS) --record
+signoff-record: ci-flow ci-release ci-checks ci-equivalence
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --record

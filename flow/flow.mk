@@ -31,7 +31,7 @@ export TAP_CELL_NAME       := TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE        := 25
 export SLICE_PREFIX        :=
 # power grid: width, spacing, pitch and offset of the M8 and M9 straps (um)
-export PDN_UPPER_STRAPS    := 1.6 1.0 21.6 4.0
+export PDN_UPPER_STRAPS    := 1.6 1.0 10.8 4.0
 
 
 
@@ -216,7 +216,6 @@ ifeq ($(TOP),sfq_slice4)
 export SLICE_PREFIX        := u_slice.
 export DIE_AREA            := 0 0 225.18 150.12
 export CORE_AREA           := 3.024 2.16 222.156 147.96
-export PDN_UPPER_STRAPS    := 1.6 1.0 10.8 4.0
 export SCAN_ORDER          := clock_gate
 export CLOCK_TAPS          := engine
 endif

@@ -92,8 +92,8 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]",
          "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]",
-         "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
-reason = "HTRANS[0] only tells SEQ from NONSEQ, which the slave treats alike, and no register is wider than 16 bits"
+         "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]", "enq_data[0]"]
+reason = "HTRANS[0] only tells SEQ from NONSEQ, which the slave treats alike, no register is wider than 16 bits, and the enqueue event's new flag does not change how its start tag is taken, since every stored tag is judged by its age"
 
 # clock domain crossings
 [[crossing]]
