@@ -155,9 +155,14 @@ module sfq_ahb #(
           hresp_q     <= 1'b1;
           ahb_hrdata  <= '0;
         end
-        BUS_ISSUE, BUS_SETTLE: begin
+        BUS_ISSUE: begin
           hreadyout_q <= 1'b0;
           hresp_q     <= 1'b0;
+          ahb_hrdata  <= '0;
+        end
+        BUS_SETTLE: begin
+          hreadyout_q <= 1'b0;
+          hresp_q     <= settled && core_busy;
           ahb_hrdata  <= '0;
         end
         BUS_WAIT: begin

@@ -1,7 +1,7 @@
 // Dispatcher between the three core links and the engines.
 // Enqueue events pass an input register into a skid buffer per engine, whose head the engine takes, and credits pass an input register into a held-credit counter per engine, which strobes the engine's pop whenever the engine can choose and its decision buffer has room.
 // Each engine's decisions queue in their own small buffer, and a merge moves one a cycle to the output register: a credit reserves its engine's turn four cycles after its own input register, when its decision is due, turns that no credit reserved go round robin, and a spare register takes the merged decision while the shaper holds dec_ready low.
-// A reservation that takes a turn from the round robin's pick owes the round robin the next contested turn, so every engine with a decision waiting is merged within 2 x ENGINES open merge cycles, whatever dec_ready does.
+// For four cycles after the shaper last held a decision every turn goes round robin, so that no engine's reserved turns can all fall on cycles in which the merge is closed, whatever dec_ready does.
 // Both readies come from registers that look at every engine's buffer, never at the engine field on offer, and are forced low by the reset pin and while any engine is busy.
 module sfq_dispatch #(
   parameter int ENGINES = 4
@@ -326,8 +326,9 @@ module sfq_dispatch #(
   logic [ENGINES-1:0] round_robin_grant;
   logic [ENGINES-1:0] slot_grant;
   logic               reserved_wins;
-  logic               round_robin_took;
-  logic               round_robin_owed;
+  logic               link_held;
+  logic [2:0]         calm_cycles;
+  logic               congested;
   logic [2:0]         grant_engine;
   logic [7:0]         grant_queue;
 
@@ -344,19 +345,30 @@ module sfq_dispatch #(
   assign round_robin_pick  = round_robin_mask != '0 ? round_robin_mask : dec_pending;
   assign round_robin_grant = round_robin_pick & (~round_robin_pick + ENGINES'(1));
 
-  // The merge runs while the spare register is empty, so dec_ready never reaches the buffers.
-  // A reservation wins unless one took the round robin's pick at an earlier merge and the round robin has not
-  // merged its pick since. With dec_ready held
-  // high the merge is open every cycle and a reserved engine is the only one with a decision waiting, so the
-  // round robin's pick is the reserved engine itself and the reservations keep their fixed slots.
-  assign merge_open    = !spare_valid;
-  assign reserved_wins = reserved_hit && !round_robin_owed;
-  assign slot_grant    = reserved_wins ? reserved : round_robin_grant;
+  // congestion
+  // A reservation that falls on a cycle in which the merge is closed is lost, and under a periodic dec_ready the
+  // other engines' reservations can take every open cycle. The merge is closed only right after cycles in which the
+  // shaper held a decision, so for four cycles after such a hold the reservations give way to the round robin. A fresh
+  // credit sent once dec_ready has risen is due later than that, so its reserved turn still holds.
+  assign link_held = dec_valid_q && !dec_ready;
+  assign congested = calm_cycles != 3'd4;
 
-  // The round robin's pick is merged, by its turn or by a reservation of the same engine.
-  assign round_robin_took = merge_any && slot_grant == round_robin_grant;
-  assign grant            = merge_open ? slot_grant : '0;
-  assign merge_any        = merge_open && dec_pending != '0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      calm_cycles <= 3'd4;
+    end else if (link_held) begin
+      calm_cycles <= '0;
+    end else if (congested) begin
+      calm_cycles <= calm_cycles + 3'd1;
+    end
+  end
+
+  // The merge runs while the spare register is empty, so dec_ready never reaches the buffers.
+  assign merge_open    = !spare_valid;
+  assign reserved_wins = reserved_hit && !congested;
+  assign slot_grant    = reserved_wins ? reserved : round_robin_grant;
+  assign grant      = merge_open ? slot_grant : '0;
+  assign merge_any  = merge_open && dec_pending != '0;
 
   always_comb begin
     grant_engine = '0;
@@ -370,41 +382,28 @@ module sfq_dispatch #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       round_robin_next <= ENGINES'(1);
-    end else if (round_robin_took) begin
+    end else if (merge_any && !reserved_wins) begin
       round_robin_next <= {round_robin_grant[ENGINES-2:0], round_robin_grant[ENGINES-1]};
     end
   end
 
-  // Owed from an open merge where a reservation took another engine's round-robin turn, until the round robin's
-  // pick is next merged. So at least every other open merge with a decision waiting moves the pointer past the
-  // engine that it merges, and an engine waits at most ENGINES such merges for the pointer.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      round_robin_owed <= 1'b0;
-    end else if (round_robin_took) begin
-      round_robin_owed <= 1'b0;
-    end else if (merge_any) begin
-      round_robin_owed <= 1'b1;
-    end
-  end
-
-  // Bound of the merge: an engine with a decision waiting is granted within 2 x ENGINES open merge cycles.
+  // While an engine has a decision waiting, at most ENGINES - 1 others are merged by the round robin before it.
   for (genvar e = 0; e < ENGINES; e++) begin : g_merge_bound
-    logic [4:0] open_waits;
+    logic [2:0] passed;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        open_waits <= '0;
+        passed <= '0;
       end else if (!dec_pending[e] || grant[e]) begin
-        open_waits <= '0;
-      end else if (merge_open) begin
-        open_waits <= open_waits + 5'd1;
+        passed <= '0;
+      end else if (merge_any && !reserved_wins) begin
+        passed <= passed + 3'd1;
       end
     end
 
     always_ff @(posedge clk) begin
       if (rst_n) begin
-        assert (!(merge_open && dec_pending[e] && !grant[e] && open_waits >= 5'(2 * ENGINES - 1)));
+        assert (!(merge_any && !reserved_wins && dec_pending[e] && !grant[e] && passed >= 3'(ENGINES - 1)));
       end
     end
   end
