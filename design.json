@@ -63,7 +63,11 @@
       "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
       "+test=crossing +seed=1",
       "+test=crossing +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
-      "+test=random +seed=5"
+      "+test=random +seed=5",
+      "+test=bus_reset",
+      "+test=decision_share",
+      "+test=late_requeue",
+      "+test=late_random +seed=3"
     ]
   },
   "spec": "doc/plan.rst",

@@ -4,7 +4,9 @@ Williwaw-SFQ verification
 The slice is verified at its ports. A self-checking testbench
 (``tb/tb_sfq_slice.sv``) drives the enqueue and credit links as the buffer
 manager and the shaper would, takes decisions as the shaper, and runs an
-AHB-Lite master on the fabric clock. Every decision, counter and register read
+AHB-Lite master on the fabric clock. The slice is alone on that bus, so HREADY
+is its own HREADYOUT, except in the bus_reset run, which makes it one slave of
+several. Every decision, counter and register read
 is scored against a reference model of the scheduler (``tb/sfq_ref_model.sv``),
 and a checker (``tb/sfq_port_checks.sv``) holds the ports to the link and
 AHB-Lite rules. The bench is written from the interface document
@@ -27,9 +29,10 @@ virtual time, the current bucket, the bucket lists, the bitmap, and each
 queue's finish tag, inverse weight, head length, epoch of its last write,
 backlog bit and parity state. It applies the rules of the interface document
 (start tag, clamp, increment, bucket, R1 remap, stay or move, epoch aging)
-literally. An accepted event becomes three actions, its tag (state read and
-start tag), its state write and its list write, and each credit becomes one
-pop.
+literally. As in revision C, the epoch of a stored tag decides for every
+event, a requeue as well as a new one. An accepted event becomes three
+actions, its tag (state read and start tag), its state write and its list
+write, and each credit becomes one pop.
 
 Which of two racing actions comes first depends on the cycle in which each
 reaches the engine, which the ports do not show. These cycles are fixed
@@ -83,6 +86,10 @@ granularity write rounds V down to the new bucket size and moves ``cur`` to
 When the engine description states the offsets, the window shrinks to that
 one set (``+offsets=TAKE,TAG,LISTWRITE,HELD`` fixes it for a run). Each run
 prints the sets that remain and how many pops fell off their pinned cycle.
+The decision_share run fixes the set itself, to take +2 (the dispatcher's
+input register, then the skid buffer), tag +2, list write +5 and held pop +1
+as the engine description gives them, because its stalled pops would
+otherwise be tried under all 36 sets, which takes minutes.
 
 A register read is scored exactly when nothing in its sampling window could
 change the value; otherwise it is left open, except that a queue-state read
@@ -217,13 +224,15 @@ and both resets active low. Each run ends with ``BENCH PASS`` or
        ``new``: the odd ones must start at their tags, and the even ones,
        whose tags look a few buckets ahead but are three epochs old, at V.
        A duplicate of every listed queue follows, and ``DUPLICATE_DROPS``
-       must count all 256. After a second core reset, drivers take V to the
-       last bucket of epoch 2, where a tag of 0 lies 1,025 buckets ahead, and
-       each of queues 0 to 251 requeues there, clamped a turn ahead, writing
-       a tag 8,191 past the turn. Serving them takes V into epoch 3, and a
-       driver takes it to the first bucket of the next turn. Each queue
-       then comes back as ``new`` with a tag two epochs old and one bucket
-       ahead, where it must start, and the first queue's finish tag is read.
+       must count all 256. After a second core reset, queues 0 to 251 get
+       inverse weight 65,535, and at the first bucket of epoch 2 each files
+       as ``new`` and then requeues, writing a tag 2,047.9 buckets ahead.
+       Serving them takes V to the last bucket of epoch 2, where each queue
+       requeues once more, clamped a turn ahead, writing a tag 8,192 past
+       the turn. Serving them takes V into epoch 3, and a driver takes it to
+       the first bucket of the next turn. Each queue then comes back as
+       ``new`` with a tag two epochs old and two buckets ahead, where it must
+       start, and the first queue's finish tag is read.
      - M1, the models' cases, the epoch rule, links and duplicates for every
        queue
    * - ``+test=resets +seed=1``, ``+seed=2``, each with
@@ -245,6 +254,27 @@ and both resets active low. Each run ends with ``BENCH PASS`` or
      - Random traffic, bursts, dec_ready stalls, length 0, duplicates, bad
        IDs, weight writes and register reads.
      - all scoring paths
+   * - ``+test=bus_reset``
+     - The slice as one slave of several. After a fabric reset, both resets
+       and a core reset, one access with its address phase at each of
+       fabric edges 3 to 8 after the release: ``ID`` and ``STATUS`` reads, an
+       ``INV_WEIGHT`` write of 77 read back later, an IDLE transfer with HSEL
+       at 1. ``ahb_hreadyout`` must be 1 outside the slice's data phases.
+     - Accesses right after a reset
+   * - ``+test=decision_share``
+     - Every engine backlogged and credited in a fixed phase under a
+       periodic dec_ready, at each credit phase. Decisions per engine and
+       the decisions of other engines between two of an engine's own. Then
+       fresh credits and random traffic with dec_ready high.
+     - The decision merge
+   * - ``+test=late_requeue``
+     - At g = 12, a requeue three epochs after its decision, and one at
+       V = 0xFFC000 of a queue that wrote tag 1 at V = 0.
+     - The epoch rule for requeues
+   * - ``+test=late_random +seed=3``
+     - Random traffic at g = 12 with increments up to 4.2 million and each
+       requeue held up to 800 cycles after its decision.
+     - The epoch rule for requeues
 
 Figures
 -------
@@ -346,21 +376,26 @@ with the mutant applied by hand to a copy of the RTL.
      - ``+test=models``, the marks two epochs old, for queues 0 to 251 of
        every engine
 
-Two survivors stand, because nothing that the interface states can tell
-them from the design.
+The two epoch mark mutants were run again, because the models run now builds
+its old marks another way (see Requeues long after their decisions). Applied
+to the tag unit of every engine in a copy of revision C (commit 3572307),
+each failed the run on every engine, with queue 35 or 18 served ahead of
+queue 0.
 
-After a fabric reset the slave holds ``ahb_hreadyout`` low for three edges
-more than the interface document requires, until its copy of the core's busy
-flag carries a value taken after the reset. A mutant that shortens this wait
-to one edge (bit 1 of the count's increment inverted in ``sfq_ahb``) still
-keeps ``ahb_hreadyout`` low from the pin's release until the synchronized
-reset follows, which is all that the interface states. At that edge both
-synchronizers already hold values taken after the reset, so an access in the
-first cycle after the reset waits a little less and is then served correctly.
-The interface bounds no wait state of the slave, so the bench does not pin
-the length of this one.
+One survivor stands, because nothing that the interface states can tell it
+from the design. A second one of revision B no longer survives. Revision B
+held ``ahb_hreadyout`` low after its synchronized reset until its copy of the
+core's busy flag carried a value taken after the reset, and a mutant that
+shortened this wait to one edge (bit 1 of the count's increment inverted in
+``sfq_ahb``) was served correctly. Revision C answers at once and keeps the
+count only to stretch a core access until the busy flag has crossed. With the
+same mutant the slave judges the flag while it still holds its reset value of
+1, so a core access at edge 3 or 4 after a fabric reset alone ends with ERROR.
+Applied to a copy of revision C (commit 3572307), it failed the bus_reset run
+(``fabric reset: INV_WEIGHT write at edge 3 refused``, seven checks after the
+fabric reset) and the resets run at seed 1.
 
-The other mutant sets the previous-epoch mark of queue 240 (engine 0) along
+The survivor sets the previous-epoch mark of queue 240 (engine 0) along
 with its current mark when its tag is written. The current mark takes
 precedence in every lookup, in the shift cycle too. After one shift the
 stray bit sits in the before-previous mark beside a set previous mark, which
@@ -496,7 +531,8 @@ offset:
   the read cycle must refuse the write with ERROR, leave ``g`` unchanged and
   read ``CALENDAR_EMPTY`` = 0, and a write 12 cycles after the event, and
   again once its decision has left, is judged as well;
-* the ``ID`` register's revision field must read 1.
+* the ``ID`` register's revision field must read the design's revision, 2
+  since revision C.
 
 On revision A's RTL (the frozen ``rtl/`` with this bench) the run fails on
 every engine of both slices, at the one offset whose decode falls in the
@@ -513,6 +549,212 @@ With ``calendar_empty = !backlog_any`` in a scratch copy, the filed-event
 round failed at offset 2 on every engine, so that round can fail too. The
 reference model no longer leaves the write's answer or ``CALENDAR_EMPTY`` open
 around an event of length 0.
+
+Accesses right after a reset
+----------------------------
+
+An AHB-Lite slave must sample every address phase for which HSEL, HREADY and
+HTRANS (NONSEQ or SEQ) are high, and on a bus with several slaves HREADY comes
+from the slave that owns the current data phase. Revision B took an address
+phase only while its own HREADYOUT was high, and after its synchronized reset
+it held HREADYOUT low until the core's busy flag had crossed. With another
+slave holding HREADY at 1, the first accesses after a fabric reset were
+therefore lost. Revision C samples every such address phase, answers the
+fabric registers at once, and stretches only the data phase of a core access
+until the core's busy flag has crossed.
+
+The bus_reset run makes the slice one slave of several. HREADY is the
+slice's HREADYOUT during the slice's own data phases and 1 otherwise, so the
+master finishes an address phase whenever the bus is idle. Each trial
+asserts one reset for 8 to 9 ns and releases it between two fabric edges.
+Edge 1 is the first fabric edge after the release, and the slave's
+synchronized reset rises at edge 2, so the slice is addressed from edge 3 on.
+One access then has its address phase at one of edges 3 to 8. There are four
+accesses, six edges and three resets (the fabric reset alone, both resets
+together as at power-up, and the core reset alone), 72 trials in all. The
+run checks:
+
+* ``ID`` reads 0x5346_5123 at three engines and 0x5346_5124 at four, OKAY,
+  without a wait state;
+* ``STATUS`` reads ``CORE_RESET_SEEN`` = 1 without a wait state. After a
+  fabric reset alone ``CORE_BUSY`` reads 1 at edges 3 and 4, because the busy
+  flag's synchronizer restarts at 1, and 0 from edge 5 on. After a reset that
+  includes the core it reads 1 throughout;
+* the ``INV_WEIGHT`` write of 77 answers OKAY after a fabric reset alone, and
+  the weight reads back 77. After a reset that includes the core, the core is
+  still sweeping, so the write must end with ERROR and the weight reads 256
+  once the sweep is over;
+* the IDLE transfer gets a zero-wait OKAY;
+* ``ahb_hreadyout`` is 1 at every edge from edge 3 on that does not end a
+  data phase of the slice.
+
+The bench's scoring of ``STATUS`` changed with it. A read whose address phase
+is at edge 3 or 4 after a fabric reset must now find ``CORE_BUSY`` = 1 in
+every run.
+
+.. list-table:: bus_reset, failed checks by reset
+   :header-rows: 1
+
+   * - RTL
+     - Fabric reset
+     - Both resets
+     - Core reset
+   * - Revision B (13da386), both slices
+     - 111
+     - 116
+     - 12
+   * - Revision C at 3572307, both slices
+     - 0
+     - 3
+     - 0
+   * - Revision C at 83bd1bf, both slices
+     - 0
+     - 0
+     - 0
+
+On revision B the ID read at edge 3 after a fabric reset waited four cycles
+and returned 0, the weight write answered OKAY and left the weight at 256, and
+``ahb_hreadyout`` was low at edge 3 outside any data phase of the slice. After
+a core reset alone only the revision field of ``ID`` differed. At commit
+3572307 of revision C, a weight write at edges 3, 4 or 5 after both resets
+ended with a one-cycle ERROR: ``ahb_hreadyout`` rose together with
+``ahb_hresp``, without the first ERROR cycle, and the port checker reported
+``ERROR response without its first cycle``. The even seed of the crossing run
+failed the same way after each pair of resets. Since commit 83bd1bf the
+slave's wait state raises ``ahb_hresp`` for the first ERROR cycle, and every
+trial passes. After a fabric reset alone the weight write's data phase took 12
+cycles from edge 3 and 8 cycles from edge 8, because the slave holds a core
+access until the busy flag has crossed.
+
+Decision link under a periodic dec_ready
+----------------------------------------
+
+Each credit for a valid engine produces exactly one decision for that engine,
+and the shaper may drive dec_ready in any pattern. On revision B a fresh
+credit reserved its engine's turn on the decision merge for the cycle in
+which its decision was due. Under a periodic dec_ready one engine's
+reservations could all fall in cycles in which the merge was closed, while
+the other engines' reservations took every open cycle, so that engine was
+starved.
+
+The decision_share run starts each case from a fresh core. Every engine
+keeps 32 queues backlogged with 64-byte events at g = 12, so that all of them
+stay in the current bucket, and each decided queue is requeued at its
+engine's next enqueue slot. Engine e is credited on the edges 4k + e + shift
+until 40 of its credits are unanswered. Three engines run dec_ready on the
+odd edges and on the even edges, at each shift from 0 to 3, 1,200 cycles a
+case. Four engines run dec_ready low on one edge in four, at each shift,
+3,000 cycles a case. The run checks:
+
+* each engine gets at least a third of an even share of the decisions
+  transferred in the case;
+* while an engine has credits outstanding and queues filed at least 8 cycles
+  earlier, at most 2 x ``ENGINES`` + 5 decisions of other engines leave
+  between two of its own (11 at three engines, 13 at four). That is the
+  merge's bound of 2 x ``ENGINES`` + 1 and the 4 cycles between one engine's
+  choices;
+* once the pattern ends, every credit gets its decision;
+* with dec_ready high, fresh credits at the same phases are answered within
+  6 cycles. Last, random traffic runs 3,000 cycles with dec_ready high and
+  granularities from 0 to 6, where held credits meet fresh ones, and its
+  fresh credits are held to the same limit.
+
+.. list-table:: decision_share
+   :header-rows: 1
+
+   * - RTL
+     - Decisions in a case, fewest for one engine
+     - Most decisions of others between two of one engine's own
+     - Credit to decision, dec_ready high
+   * - Revision B, three engines
+     - 1 of 597 (engine 1, with 41 credits, in four of the eight cases)
+     - 596
+     - 5
+   * - Revision B, four engines
+     - 0 of 2,245 (one engine in every case, with 40 credits)
+     - 2,245
+     - 5
+   * - Revision C at 3572307, three engines
+     - 149 of 597
+     - 3
+     - 6
+   * - Revision C at 3572307, four engines
+     - 374 of 2,245
+     - 5
+     - 7
+   * - Revision C at 83bd1bf, three engines
+     - 199 of 597
+     - 2
+     - 5
+   * - Revision C at 83bd1bf, four engines
+     - 560 of 2,245
+     - 6
+     - 5
+
+On revision B the other engines got 298 decisions of about 300 credits in a
+starving case at three engines, and 748 or 749 of 750 at four. Revision C at
+3572307 shared the link within the bound but gave two engines half the
+decisions of the other two at four engines, and its random traffic with
+dec_ready high answered fresh credits after 7 cycles
+(``engine 0 credit at edge 16408 answered after 7 cycles (limit 6)``).
+The resets runs and the even seed of the crossing run failed on that limit
+too at four engines. Since commit 83bd1bf every turn goes round robin for
+four cycles after the shaper has held a decision, and the shares come out
+even.
+
+Requeues long after their decisions
+-----------------------------------
+
+The tag unit takes the later of V and the stored finish tag as the start
+tag, and a stored tag counts only if its epoch is recent enough (the
+interface document, section Scheduling). Revision B applied that age rule to
+``new`` events only, so a requeue sent long after its decision could start
+from a stale tag that merely looked ahead of V modulo 2^24. Revision C
+applies it to every event, and so does the reference model.
+
+The late_requeue run drives two cases at g = 12. On engine 0, queues 10 and
+20 with inverse weight 64,000 file at V = 0 with length 16,000 (increment
+4,000,000). Queue 10 is served and not requeued, while queue 20 requeues four
+times, and ``VIRTUAL_TIME`` must read 3,997,696, 7,999,488, 11,997,184 and
+15,998,976. Queue 10 then requeues. Its tag of 4,000,000 lies 4,778,240 ahead
+of V but was written three epochs before, so it must start at V, its
+``FINISH_TAG`` must read 3,221,760 and its decision must leave V where it
+was. On engine 1, queue 30 writes tag 1 at V = 0, four driver hops of 1,023
+buckets take V to 0xFFC000, and queue 30 requeues. Tag 1 then looks four
+buckets ahead, but it is three epochs old, so ``FINISH_TAG`` must read
+0xFFC001.
+
+The late_random run sends random traffic at g = 12 on 16 queues of each
+engine, with inverse weights from 16,000 to 65,535 and lengths from 2,000 to
+16,383, and holds each requeue up to 800 cycles after its decision, for 6,000
+cycles with register reads. The reference counts the requeues whose stored
+tag led V but was too old to count, and the run fails if there are none.
+The random run at seed 5 stays at g = 0 to 8, where V never moves two epochs
+while a queue waits.
+
+.. list-table:: late_requeue and late_random
+   :header-rows: 1
+
+   * - RTL
+     - ``FINISH_TAG[10]`` on engine 0
+     - ``FINISH_TAG[30]`` on engine 1
+     - late_random
+   * - Revision B, both slices
+     - 7,411,968 (start clamped a turn ahead)
+     - 2 (start at 1)
+     - fails at register reads on every engine, at three engines first
+       ``engine 2 offset 0x83c read 0x4d2d47, reference: 0xd15d47``
+   * - Revision C, both slices
+     - 3,221,760
+     - 0xFFC001
+     - passes, with 159 such requeues at three engines and 181 at four
+
+The models run's marks two epochs old changed with revision C. They used to
+be built from the tag of 0 that the sweep leaves, which a requeue now finds
+with no epoch mark, so it starts at V. Each queue now builds a tag far ahead
+itself (see the runs table), which takes 252 weight writes on each engine,
+about 25 us of bus time, so the bench's watchdog was raised from 60 us to
+100 us for every run.
 
 Four engines
 ------------
@@ -561,3 +803,5 @@ What is not covered
   simulation gives. If the drop counter counted a cycle away from the cycle
   that the calendar test uses, the filed-event round's offsets would be off by
   one.
+* Only the bus_reset run puts the slice on a bus with other slaves. The other
+  runs drive HREADY from the slice's own HREADYOUT.
