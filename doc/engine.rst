@@ -64,7 +64,7 @@ stage's valid bit.
      - ``enq_take`` = ``enq_valid`` and not busy, no take in k - 3 to k - 1,
        and not the write cycle of a weight write. The bank ``queue[0]`` is read
        at word ``queue[7:1]``.
-     - ``read_queue``, ``event_length``, ``event_new`` (held to k + 4)
+     - ``read_queue``, ``event_length`` (held to k + 4)
    * - k + 1 (read)
      - The word arrives from the bank, and its parity is checked. Length 0
        drops the event, and so does a set backlog bit. A kept event sets its
@@ -72,9 +72,9 @@ stage's valid bit.
      - ``stored_finish``, ``stored_weight`` (256 after a parity error),
        ``stored_bad`` (held to k + 5)
    * - k + 2 (tag)
-     - ``lead`` = F - V. The age vectors and ``event_new`` decide whether the
-       stored F counts. The clamp, the start S, the bucket and the event's
-       distance D from ``cur`` are found, and L x W is multiplied.
+     - ``lead`` = F - V. The age vectors decide whether the stored F counts.
+       The clamp, the start S, the bucket and the event's distance D from
+       ``cur`` are found, and L x W is multiplied.
      - ``tag_queue``, ``tag_start``, ``tag_increment``, ``tag_bucket``,
        ``tag_distance`` (held to k + 6)
    * - k + 3 (finish)
@@ -109,11 +109,13 @@ and D = 3.
 Tag arithmetic as built
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-The start tag follows the specification's rules. We compute the bucket and
-the distance without a second subtract: with S = F the bucket is ``F >> g``
-and D is ``lead >> g`` (V is aligned to ``1 << g``), with S = V both come from
-``cur``, and a clamped start lands in bucket ``cur - 1`` with D = 1,023. The
-clamp tests bits 23 to 10 of ``lead >> g``. The increment is
+The start tag follows the specification's rules. The stored F is judged by
+its age for a requeue exactly as for a new event, so the tag unit leaves the
+event's ``new`` flag unused. We compute the bucket and the distance without a
+second subtract: with S = F the bucket is ``F >> g`` and D is ``lead >> g`` (V
+is aligned to ``1 << g``), with S = V both come from ``cur``, and a clamped
+start lands in bucket ``cur - 1`` with D = 1,023. The clamp tests bits 23 to
+10 of ``lead >> g``. The increment is
 ``(L x W + 255) >> 8`` with the weight already replaced by 256 when the word
 failed parity.
 
@@ -320,8 +322,7 @@ Hazards and their outcomes
        length 1 or more is in k + 1. Otherwise V is rounded down to a
        multiple of ``1 << g`` and ``cur`` becomes ``(V >> g) mod 1024``. A
        duplicate in k + 1 still refuses it, because the backlog lookup that
-       finds one is too slow to reach the register decode in that cycle.
-       Revision A counted an event of length 0 too
+       finds one is too slow to reach the register decode in that cycle
    * - Parity error in an event's word
      - Counted with the queue, flag set, S = V and W = 256, fresh word written
    * - Parity error in a register read

@@ -18,7 +18,10 @@ section Timing budgets).
 Every figure of ``sfq_slice`` was read from the views of the layout of commit
 ``aaff129``, built by ``make views``. Release 1.0 (commit ``aa34533``)
 rebuilds the same views from a clean clone, with the same contents (run record
-Release 1.0).
+Release 1.0). These figures, and those of the four-engine derivative below,
+belong to revision A (releases 1.0 and 1.1). Revision C is a new layout of each
+slice (section Revision C), and its figures are in the README (section
+Release 1.3).
 
 Views
 -----
@@ -319,10 +322,17 @@ clock's insertion, so that the budgets above hold.
 asynchronously and released through synchronizers inside the block. The SDC
 bounds each by one period of its clock from the pin and gives it no hold
 check. In the models each reset shows as a setup arc to its clock and as
-combinational arcs to the outputs that it forces low: ``core_rst_n`` to
-``enq_ready``, ``crd_ready`` and ``dec_valid`` (195.8 to 218.7 ps at SS), and
-``fab_rst_n`` to ``ahb_hreadyout`` (161.4 ps at SS). Each reset must be held
+combinational arcs to the outputs that it drives directly. ``core_rst_n``
+forces ``enq_ready``, ``crd_ready`` and ``dec_valid`` low (195.8 to 218.7 ps
+at SS). ``fab_rst_n`` holds ``ahb_hreadyout`` at 1 while it is low and forces
+it to 0 from its release until the synchronized reset follows (161.4 ps at
+SS), as the interface document gives (section Resets). Each reset must be held
 low for at least 8 ns.
+
+After a fabric reset the AHB slave takes its first address phase at the third
+``fab_clk`` edge after ``fab_rst_n`` rises. On a bus where another slave
+drives ``HREADY``, the top must not address the slice before the second edge
+(interface document, section Resets).
 
 Supply
 ------
@@ -451,9 +461,10 @@ Revision B
 Revision B (the interface document, section Revision history) is a metal-only
 change of both slices' released layouts: a few existing nets are rewired and a
 few spare gates joined in, with no cell added, moved or resized (run record
-runs/eco_revision_b.rst). ``make views`` writes its hand-off sets in
-``build/eco_b/views`` and ``build/sfq_slice4/eco_b/views``. Against release
-1.0's set, read by SHA-256:
+runs/eco_revision_b.rst). Its hand-off sets are built at its release commits,
+``ceba4ee`` for ``sfq_slice`` and ``ed88728`` for ``sfq_slice4``, where
+``make views`` writes them in ``build/eco_b/views`` and
+``build/sfq_slice4/eco_b/views``. Against release 1.0's set, read by SHA-256:
 
 * the SDC views keep every constraint; on the three-engine slice they are
   unchanged, and on the four-engine slice only the reference pin of the port
@@ -470,8 +481,21 @@ runs/eco_revision_b.rst). ``make views`` writes its hand-off sets in
 
 The software-visible difference is ``ID[7:4]`` (1 in revision B) and the
 calendar rule of the interface document. Revision B of both slices is signed
-off as release 1.2 (runs/release_1_2.rst), so the sets in ``build/eco_b/views``
-and ``build/sfq_slice4/eco_b/views`` are the hand-off sets of the two slices.
+off as release 1.2 (runs/release_1_2.rst).
+
+Revision C
+----------
+
+Revision C (the interface document, section Revision history) changes the AHB
+slave after a fabric reset, the decision merge and the start tag. It is laid
+out anew from its RTL for each slice, not patched onto an earlier layout.
+``make views`` writes its hand-off sets into ``build/views`` (three engines)
+and ``build/sfq_slice4/views`` (four engines), in the files and by the checks
+given under Views and Four-engine derivative. Its ports, clocks, budgets and
+modes are those described in these notes, and ``ID[7:4]`` reads 2. The
+enqueue event's ``new`` flag, ``enq_data[0]``, drives nothing inside the block
+in revision C, like ``ahb_htrans[0]`` and ``ahb_hwdata[31:16]``. It stays a
+pin, and the top can connect it as usual.
 
 Four-engine derivative
 ----------------------
@@ -484,9 +508,9 @@ protocol given above therefore apply to it unchanged. It is placed and routed
 as a block of its own, and this section gives its figures next to those of the
 slice.
 
-Every figure in this section was read from the views of the derivative's final
-layout, that of commit ``17fff69``, built by ``make views``. These views are
-in ``build/sfq_slice4/views``, written from
+Every figure in this section was read from the views of the derivative's
+release 1.1 layout, that of commit ``17fff69``, built by ``make views``. These
+views are in ``build/sfq_slice4/views``, written from
 ``build/sfq_slice4/pnr/6_final.odb``. The clock check, the spare cells, the
 chain order and the ECO figures are from the flow's reports on the same
 layout. The figures of ``sfq_slice`` that appear here for the first time (pin

@@ -115,7 +115,8 @@ Ports
      - Scan chain outputs (0 in the RTL, where no chain is stitched)
 
 Length is in bytes. ``new`` is 1 when the queue has just become backlogged and
-0 for a requeue after its head was sent.
+0 for a requeue after its head was sent. The slice takes both kinds of event
+alike, and ``new`` has no effect inside it.
 
 Links
 -----
@@ -129,16 +130,20 @@ through the slice.
 
 The link contract is part of the interface: the buffer manager sends each
 engine at most one enqueue event every 4 cycles, and the shaper sends each
-engine at most one credit every 4 cycles. The links themselves carry one
-transfer a cycle, so both would be busy in every cycle only with four engines. A burst
-that breaks the contract is still accepted, through a skid buffer for each
-engine and the link's ready, and nothing is lost. Its latency is then counted
+engine at most one credit every 4 cycles. The shaper keeps at most 60 credits
+of one engine outstanding (sent and not yet answered by a decision). More can
+hold ``crd_ready`` low for every engine while that engine has nothing to send.
+The links themselves carry one transfer a cycle, so both would be busy in every
+cycle only with four engines. A burst that breaks the contract is still
+accepted, through a skid buffer for each engine and the link's ready, and
+nothing is lost. Its latency is then counted
 from the cycle in which the engine could take it.
 
 Enqueue outcomes
 ^^^^^^^^^^^^^^^^
 
-Every event that is transferred is either filed or dropped.
+Every event that is transferred is either filed or dropped. The first row
+that matches decides.
 
 .. list-table::
    :header-rows: 1
@@ -160,9 +165,9 @@ Every event that is transferred is either filed or dropped.
 
 A queue is backlogged from the engine's acceptance of its event until the
 decision that names it. After that decision the buffer manager may send a
-requeue (``new`` = 0) if the queue has more packets, or nothing. Both ``new``
-and requeue events of an idle queue are filed; they differ only in how the
-start tag is taken (see Scheduling).
+requeue (``new`` = 0) if the queue has more packets, or nothing. New and
+requeue events of an idle queue are filed in the same way, and their start tags
+follow the same rules (see Scheduling).
 
 Credits and decisions
 ^^^^^^^^^^^^^^^^^^^^^
@@ -170,9 +175,10 @@ Credits and decisions
 Each credit for a valid engine produces exactly one decision for that engine.
 A credit for an engine at or above ``ENGINES`` is accepted, dropped and counted
 in ``CRD_BAD_ENGINE``. A credit that reaches an engine with no searchable queue
-is held in a counter (up to 63 a engine; ``crd_ready`` falls before a counter
-can overflow), and its decision follows once a queue becomes searchable. Each
-engine's decisions leave the slice in the order in which the engine chose them.
+is held in a counter of up to 63 for each engine (``crd_ready`` falls before a
+counter can overflow), and its decision follows once a queue becomes
+searchable. Each engine's decisions leave the slice in the order in which the
+engine chose them.
 
 Latency and rate
 ^^^^^^^^^^^^^^^^
@@ -187,7 +193,8 @@ Latency and rate
      - 6 cycles
      - From the edge of the credit transfer to the edge of its decision
        transfer, with ``dec_ready`` high, for a credit to an engine that has a
-       searchable queue and owes no decision of an earlier credit
+       searchable queue and each of whose earlier credits has had its decision
+       transferred or found a searchable queue at its own edge
    * - Enqueue to searchable
      - 8 cycles
      - From the edge of the enqueue transfer to the first edge at which a
@@ -203,16 +210,35 @@ Latency and rate
      - Mean cycles between one engine's accepted enqueue events at the
        contract's full rate
 
+The engines share the decision link, which gives one engine a turn in each
+cycle in which the spare register (below) is empty, so in every cycle while
+``dec_ready`` is high. A fresh credit reserves its engine's turn for the cycle
+in which its decision is due, and the turns that no credit reserved go round
+robin among the engines with a decision waiting. For four cycles after a cycle
+in which the shaper held a decision (``dec_valid`` high and ``dec_ready``
+low), every turn goes round robin instead, because the spare register is full
+in the cycle after such a hold and a reservation that falls there is lost.
+While an engine has a decision waiting, the round robin serves at most
+``ENGINES`` - 1 other engines before it. So under any ``dec_ready`` pattern
+that holds a decision at least once in every five cycles, the oldest waiting
+decision of an engine leaves the slice after at most ``ENGINES`` + 1 decisions
+of other engines (4 at three engines, 5 at four): the round robin's turns and
+the two decisions that the output register and the spare register can already
+hold. A credit sent after ``dec_ready`` has risen is due later than those four
+cycles, so its reserved turn holds.
+
 A held credit's decision follows within 6 cycles of the first edge at which a
-credit could have selected the queue, plus a wait of up to 3 cycles for a free
-slot on the decision link, because the fresh credits of other engines keep
-their fixed slots. Under the contract each engine gets a slot in every 4
-cycles.
+credit could have selected the queue, plus its wait for a turn. With
+``dec_ready`` high that wait is for a turn that no fresh credit reserved, and
+under the contract each engine gets its own reserved turn or a free one in
+every 4 cycles.
 
 The limits hold while the link contract is kept and ``dec_ready`` is high. When
-the shaper holds ``dec_ready`` low, decisions wait in per-engine buffers of 4,
-and an engine stops choosing while its buffer and the choices in flight would
-overfill it. Its credits are then held.
+the shaper holds ``dec_ready`` low, decisions wait in a buffer of 4 for each
+engine, behind the output register and a spare register that all engines share,
+so up to six decisions of one engine can be chosen before ``dec_ready`` rises.
+An engine stops choosing while its buffer and its choices in flight would
+overfill it, and its credits are then held.
 
 Scheduling
 ----------
@@ -222,10 +248,10 @@ Virtual time ``V`` and every finish tag are 24-bit numbers compared modulo
 2^24. For an event of queue ``q`` with length ``L`` and inverse weight ``W``:
 
 1. The start tag ``S`` is the later of ``V`` and the queue's stored finish tag
-   ``F``. ``F`` is later when ``(F - V) mod 2^24`` lies in [1, 2^23). For a
-   ``new`` event ``F`` counts only if it was written in the current epoch of
-   ``V`` or the previous one, or in the epoch before those with
-   ``(F - V) mod 2^24`` below 2^22. An epoch is 2^22 units of ``V``
+   ``F``. ``F`` is later when ``(F - V) mod 2^24`` lies in [1, 2^23). For
+   every event, new or requeue, ``F`` counts only if it was written in the
+   current epoch of ``V`` or the previous one, or in the epoch before those
+   with ``(F - V) mod 2^24`` below 2^22. An epoch is 2^22 units of ``V``
    (``V[23:22]``).
 2. If ``S`` lies more than 1,023 buckets ahead of ``V``, it is clamped to the
    start of bucket ``(V >> g) + 1023``.
@@ -246,6 +272,13 @@ An example at ``g`` = 8: queue 5 with ``W`` = 256 and ``L`` = 1,000 is enqueued
 at ``V`` = 0 with no stored tag. ``S`` = 0, the increment is 1,000, ``F`` =
 1,000, and it goes to bucket 0. Its requeue after the decision starts at 1,000
 and goes to bucket 3.
+
+The age of a tag matters when a queue stays idle for a long time. At ``g`` =
+12, a queue whose ``F`` = 4,000,000 was written at ``V`` = 0 (epoch 0) is
+requeued when ``V`` = 15,998,976 (epoch 3). ``(F - V) mod 2^24`` is 4,778,240,
+so by the comparison alone ``F`` would be later, but it was written three
+epochs back and does not count. The requeue starts at ``V``, not at its old
+tag.
 
 Where requests meet
 -------------------
@@ -298,9 +331,13 @@ Where requests meet
    * - AHB access in flight when either reset asserts
      - Completes with ERROR if the fabric side keeps running. A core write that
        has started (its register write or its state read issued) finishes.
-   * - AHB access in the first cycle after a reset ends
-     - Fabric registers answer normally. Core registers answer ERROR until the
-       core's sweep ends (``STATUS.CORE_BUSY`` = 0).
+   * - AHB access right after a reset ends
+     - After a fabric reset the slave takes address phases from the third
+       ``fab_clk`` edge after the release. Fabric registers and the errors that
+       the fabric judges alone answer at once, and a core access waits until
+       the core's busy flag has crossed (see Resets). After a core reset, core
+       registers answer ERROR until the core's sweep ends
+       (``STATUS.CORE_BUSY`` = 0).
    * - Granularity write with the calendar empty after virtual time has moved
      - ``V`` is rounded down to a multiple of ``1 << g`` and the current
        bucket becomes ``(V >> g) mod 1024``.
@@ -314,19 +351,25 @@ Where requests meet
    * - Parity error in a queue-state word
      - Counted in ``PARITY_ERRORS`` with the queue, and ``STATUS.PARITY_ERROR``
        is set. An enqueue that reads the word goes on with ``S = V`` and
-       ``W`` = 256 and writes a fresh word with good parity. An AHB read of
-       the word completes with ERROR.
+       ``W`` = 256 and writes a fresh word with good parity and inverse
+       weight 256. An AHB read of the word completes with ERROR.
 
 Register map
 ------------
 
-The AHB slave serves 32-bit word transfers only (``HSIZE`` = 2,
+The AHB slave takes every address phase that ``HSEL``, ``HREADY`` and
+``HTRANS`` select, and serves 32-bit word transfers only (``HSIZE`` = 2,
 ``HADDR[1:0]`` = 0). Any other size or alignment completes with ERROR. IDLE
 and BUSY transfers get a zero-wait OKAY. ERROR is the two-cycle AHB-Lite
-response. Fabric registers answer without wait states; core registers cross to
-the core and hold ``HREADYOUT`` low until the core answers. A read that ends
-in ERROR returns 0. ``HADDR[15:12]`` selects the block: 0 is the slice, 1 + e
-is engine e, and a block at or above 1 + ``ENGINES`` completes with ERROR.
+response. Fabric registers, and the errors that the fabric judges alone (a
+wrong size, a misaligned address, a write to ``ID``), are answered without wait
+states, also right after a fabric reset. Core registers cross to the core and
+hold ``HREADYOUT`` low until the core answers. Outside its own data phases the
+slave drives ``HREADYOUT`` high. On a bus where another slave drives
+``HREADY``, the slice must not be addressed before the second ``fab_clk`` edge
+after ``fab_rst_n`` rises (see Resets). A read that ends in ERROR returns 0.
+``HADDR[15:12]`` selects the block: 0 is the slice, 1 + e is engine e, and a
+block at or above 1 + ``ENGINES`` completes with ERROR.
 
 .. list-table::
    :header-rows: 1
@@ -340,8 +383,8 @@ is engine e, and a block at or above 1 + ``ENGINES`` completes with ERROR.
      - 0x000
      - ``ID``
      - RO
-     - [31:8] 0x53_4651, [7:4] ``REVISION``, [3:0] ``ENGINES``. Revision B
-       reads 0x5346_5113 at three engines and 0x5346_5114 at four
+     - [31:8] 0x53_4651, [7:4] ``REVISION``, [3:0] ``ENGINES``. Revision C
+       reads 0x5346_5123 at three engines and 0x5346_5124 at four
    * - slice
      - 0x004
      - ``STATUS``
@@ -349,7 +392,8 @@ is engine e, and a block at or above 1 + ``ENGINES`` completes with ERROR.
      - Bit 0 ``CORE_BUSY``: the core is in reset or sweeping. Bit 1
        ``CORE_RESET_SEEN``: set while ``CORE_BUSY``, cleared by writing 1 once
        the core is no longer busy. It reads 1 after a fabric reset. Software
-       reloads weights when it finds this bit set.
+       reloads weights when it finds this bit set. A write completes with
+       OKAY, and only bit 1 acts.
    * - slice
      - 0x008
      - ``ENQ_BAD_ENGINE``
@@ -364,8 +408,9 @@ is engine e, and a block at or above 1 + ``ENGINES`` completes with ERROR.
      - 0x000
      - ``GRANULARITY``
      - RW
-     - [3:0] ``g``, 0 to 12, reset 0. A larger value, or any write while the
-       calendar is not empty, completes with ERROR and changes nothing. The
+     - [3:0] ``g``, 0 to 12, reset 0. A write takes ``g`` from [3:0] and
+       ignores bits [31:4]. A value above 12, or any write while the calendar
+       is not empty, completes with ERROR and changes nothing. The
        calendar is empty when no queue is backlogged and the engine took no
        event of length 1 or more in the cycle before. An event of length 0
        is never filed, so it leaves the calendar empty.
@@ -374,7 +419,8 @@ is engine e, and a block at or above 1 + ``ENGINES`` completes with ERROR.
      - ``STATUS``
      - RO, bit 1 W1C
      - Bit 0 ``CALENDAR_EMPTY``: the calendar is empty, as defined under
-       ``GRANULARITY``. Bit 1 ``PARITY_ERROR``: sticky.
+       ``GRANULARITY``. Bit 1 ``PARITY_ERROR``: sticky. A write completes
+       with OKAY, and only bit 1 acts.
    * - engine
      - 0x008
      - ``VIRTUAL_TIME``
@@ -400,7 +446,8 @@ is engine e, and a block at or above 1 + ``ENGINES`` completes with ERROR.
      - ``PARITY_INJECT``
      - RW
      - Bit 0: the next state write made by an enqueue stores parity bit 62
-       inverted, and the bit then clears itself
+       inverted, and the bit then clears itself. This holds for the fresh word
+       written after a parity error too.
    * - engine
      - 0x400 + 4q
      - ``INV_WEIGHT[q]``
@@ -417,6 +464,10 @@ is engine e, and a block at or above 1 + ``ENGINES`` completes with ERROR.
      - ``HEAD_LENGTH[q]``
      - RO
      - [13:0] length of the last event filed for q
+
+In the slice block, ``ID`` and ``STATUS`` are fabric registers and
+``ENQ_BAD_ENGINE`` and ``CRD_BAD_ENGINE`` core registers. Every engine register
+is a core register.
 
 Every other offset, a write to a read-only register other than its W1C bit,
 and any core register while the core is busy complete with ERROR. Counters are
@@ -444,7 +495,8 @@ the other domain time to see it, and at least eight ``core_clk`` edges.
      - Effect
    * - ``core_rst_n`` alone
      - Dispatcher and engines reset: skid buffers, credit counters, decision
-       buffers, calendars, backlog, granularity and counters are cleared.
+       buffers, calendars (with ``V`` and the current bucket set to 0),
+       backlog, granularity and counters are cleared.
        ``enq_ready``, ``crd_ready`` and ``dec_valid`` go low at once, from the
        reset pin itself, so no transfer is accepted at the edge on which the
        reset arrives. After release each engine sweeps its queue state (256
@@ -457,10 +509,25 @@ the other domain time to see it, and at least eight ``core_clk`` edges.
        scheduling, and a core register write that has started finishes.
        ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0 during the reset. From the
        pin's release until the slave's synchronized reset follows, two
-       ``fab_clk`` edges later, ``ahb_hreadyout`` is 0, so a transfer in the
-       first cycle after the reset waits and is then served.
+       ``fab_clk`` edges later, ``ahb_hreadyout`` is 0. From the second edge
+       after the release it is 1 outside the slave's own data phases, and the
+       slave takes address phases from the third edge on. ``ID``, ``STATUS``
+       and the errors that the fabric judges alone are answered without wait
+       states from then. ``CORE_RESET_SEEN`` reads 1, and ``CORE_BUSY`` reads
+       1 for address phases at the third and fourth edges, because the core's
+       busy flag has not crossed yet. A core access whose address phase falls
+       at the third, fourth or fifth edge holds ``ahb_hreadyout`` low until
+       the busy flag and the crossing's reset have crossed, at the fifth edge.
+       It is then served as usual, or ends in ERROR if the core is busy.
    * - Both
      - Everything above.
+
+On a bus where the slice's own ``ahb_hreadyout`` drives ``HREADY``, a
+transfer that the master starts right after the release waits while
+``ahb_hreadyout`` is low and is taken at the third edge. On a bus where another
+slave drives ``HREADY``, an address phase that ends at the second edge or
+earlier finds the slave still in reset and is lost, so the slice must not be
+addressed before the second ``fab_clk`` edge after ``fab_rst_n`` rises.
 
 The two halves of the crossing are always reset together, from both resets,
 because a toggle handshake with one half reset would replay or lose an access.
@@ -482,7 +549,8 @@ Revision history
 
 The ``REVISION`` field of the slice's ``ID`` register tells the revisions
 apart. Revision B is a metal-only change of revision A's layout, with the same
-ports, clocks, timing and outline.
+ports, clocks, timing and outline. Revision C is a new layout of each slice
+from revised RTL, with the same ports and clocks.
 
 .. list-table::
    :header-rows: 1
@@ -500,3 +568,21 @@ ports, clocks, timing and outline.
      - 1
      - An event of length 0 leaves the calendar empty, as above. The
        ``REVISION`` field is added.
+   * - C (release 1.3)
+     - 2
+     - ``ID`` reads 0x5346_5123 at three engines and 0x5346_5124 at four.
+       After a fabric reset, ``ahb_hreadyout`` is 1 from the second
+       ``fab_clk`` edge after the release, and the slave takes address phases
+       from the third edge and answers ``ID``, ``STATUS`` and the fabric's own
+       errors without wait states. Revisions A and B held ``ahb_hreadyout``
+       low up to the sixth edge and took no address phase at the third to
+       sixth edges, which lost a transfer where another slave drove
+       ``HREADY``. On the decision link, every turn goes round robin for four
+       cycles after the shaper held a decision, so an engine with a decision
+       waiting is served within ``ENGINES`` turns under any ``dec_ready``
+       pattern, where a periodic pattern could leave one engine without
+       decisions in revisions A and B. With ``dec_ready`` high the reserved
+       turns are unchanged. A requeue's stored finish tag is judged by its
+       age, like that of a new event. In revisions A and B a requeue used any
+       stored tag that was later than ``V`` by the modular comparison, even
+       one written three or more epochs back.
