@@ -497,6 +497,14 @@ enqueue event's ``new`` flag, ``enq_data[0]``, drives nothing inside the block
 in revision C, like ``ahb_htrans[0]`` and ``ahb_hwdata[31:16]``. It stays a
 pin, and the top can connect it as usual.
 
+The slice's supply grid in revision C has the derivative's M8 and M9 pitch of
+10.8 um, so that the static drop stays within 3% at SS (specification, section
+Power grid). Its M9 supply pins are 17 ``VDD`` straps, at x 9.678 um to
+182.478 um, and 18 ``VSS`` straps, at x 7.078 um to 190.678 um, 1.6 um wide
+and running from y 2.151 um to 128.529 um. Each ``VSS`` strap but the last
+lies 1.0 um west of a ``VDD`` strap. The top must connect every strap. The
+derivative's supply pins are as given in its section.
+
 Four-engine derivative
 ----------------------
 
