@@ -54,20 +54,16 @@
     "plusargs": [
       "+test=workload",
       "+test=even_bank",
-      "+test=ahb",
+      "+test=ahb_bus",
       "+test=errors",
       "+test=review",
-      "+test=cases",
+      "+test=cases_share",
       "+test=models",
       "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
       "+test=crossing +seed=1",
       "+test=crossing +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
-      "+test=random +seed=5",
-      "+test=bus_reset",
-      "+test=decision_share",
-      "+test=late_requeue",
-      "+test=late_random +seed=3"
+      "+test=late_and_random +seed=5"
     ]
   },
   "spec": "doc/plan.rst",

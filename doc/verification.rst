@@ -127,6 +127,12 @@ Port rules
 Runs
 ----
 
+The sign-off command allows twelve runs, so three entries chain tests in one
+run: ``+test=ahb_bus`` runs ahb and then bus_reset, ``+test=cases_share`` runs
+cases and then decision_share, and ``+test=late_and_random`` runs
+late_requeue, late_random and random, in that order, since the late requeue
+needs ``V`` at 0. Each test also runs alone under its own name.
+
 Sign-off runs each entry once, with ``+period_ns=0.909`` added, and every run
 applies ``core_clk`` at that period, ``fab_clk`` at 2.5 ns in a random phase,
 and both resets active low. Each run ends with ``BENCH PASS`` or
@@ -152,7 +158,7 @@ and both resets active low. Each run ends with ``BENCH PASS`` or
      - The workload on even queues only (one bank), with AHB weight writes and
        reads completing during it, and the searchable sweep on even queues.
      - R2
-   * - ``+test=ahb``
+   * - ``+test=ahb_bus``, first ahb
      - Every register's reset value, RO, RW and W1C behaviour, writes to
        read-only registers, every size but a word, misaligned addresses,
        unmapped offsets and blocks, weight 0, granularity 13 to 15 and with
@@ -202,7 +208,7 @@ and both resets active low. Each run ends with ``BENCH PASS`` or
        next event uses.
      - R1, R2, R3, R4, R8, R9, R12, R13, granularity after V moved, weight
        write over a parity error
-   * - ``+test=cases``
+   * - ``+test=cases_share``, first cases
      - S1: g = 8, increments 1,000 and 100,000, about 100 services of each
        small queue between two of the large one. S2: a requeue into a nearer
        bucket around a moving pop, at credit delays 3 to 10. S3: held
@@ -250,28 +256,28 @@ and both resets active low. Each run ends with ``BENCH PASS`` or
        both resets. In-flight accesses must end with ERROR while the fabric
        runs; a cut write leaves the old or the new weight.
      - R6, S4
-   * - ``+test=random +seed=5``
+   * - ``+test=late_and_random +seed=5``, last random
      - Random traffic, bursts, dec_ready stalls, length 0, duplicates, bad
        IDs, weight writes and register reads.
      - all scoring paths
-   * - ``+test=bus_reset``
+   * - ``+test=ahb_bus``, then bus_reset
      - The slice as one slave of several. After a fabric reset, both resets
        and a core reset, one access with its address phase at each of
        fabric edges 3 to 8 after the release: ``ID`` and ``STATUS`` reads, an
        ``INV_WEIGHT`` write of 77 read back later, an IDLE transfer with HSEL
        at 1. ``ahb_hreadyout`` must be 1 outside the slice's data phases.
      - Accesses right after a reset
-   * - ``+test=decision_share``
+   * - ``+test=cases_share``, then decision_share
      - Every engine backlogged and credited in a fixed phase under a
        periodic dec_ready, at each credit phase. Decisions per engine and
        the decisions of other engines between two of an engine's own. Then
        fresh credits and random traffic with dec_ready high.
      - The decision merge
-   * - ``+test=late_requeue``
+   * - ``+test=late_and_random +seed=5``, first late_requeue
      - At g = 12, a requeue three epochs after its decision, and one at
        V = 0xFFC000 of a queue that wrote tag 1 at V = 0.
      - The epoch rule for requeues
-   * - ``+test=late_random +seed=3``
+   * - ``+test=late_and_random +seed=5``, then late_random
      - Random traffic at g = 12 with increments up to 4.2 million and each
        requeue held up to 800 cycles after its decision.
      - The epoch rule for requeues
@@ -747,7 +753,8 @@ while a queue waits.
    * - Revision C, both slices
      - 3,221,760
      - 0xFFC001
-     - passes, with 159 such requeues at three engines and 181 at four
+     - passes, with 127 such requeues at three engines and 217 at four in
+       the sign-off run (seed 5), and 159 and 181 at seed 3
 
 The models run's marks two epochs old changed with revision C. They used to
 be built from the tag of 0 that the sweep leaves, which a requeue now finds
