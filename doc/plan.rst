@@ -389,7 +389,8 @@ Power grid
 
 The supply grid uses M1 and M2 rails, straps that reach the macros' M4 pins,
 and M8 and M9 above them, with the block's supply pins on M9. Signals use M1
-to M7. Static IR drop is at most 3% on each rail with 1.5 mW for each macro.
+to M7. Static IR drop is at most 3% on each rail at SS (0.63 V), with 1.5 mW
+for each macro.
 
 The rails follow the rows, and each layer above them carries VDD and VSS
 straps at the pitch in the table. The straps run across the whole core and
@@ -403,8 +404,8 @@ M2     Along rows  0.018       0.54        Doubles the M1 rails
 M5     Vertical    0.12        5.4         First straps, stacked vias to M2
 M6     Horizontal  0.288       5.4
 M7     Vertical    0.544       10.8
-M8     Horizontal  1.6         21.6
-M9     Vertical    1.6         21.6        Supply pins of the block
+M8     Horizontal  1.6         10.8
+M9     Vertical    1.6         10.8        Supply pins of the block
 =====  ==========  ==========  ==========  ====================================
 
 The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9
@@ -416,44 +417,48 @@ across its M4 supply pins, joined to M4 below and M6 above. Its halo of 0.3 um
 lies inside the rows' 1 um keep-out, so the rails next to a macro still get
 their vias up to M5.
 
-The supply pins are the M9 straps, nine for VDD and nine for VSS, 1.6 um wide
-at a 21.6 um pitch and running from y 2.151 to 128.529 um. The VDD straps
-stand at x 9.678 to 182.478 um, and each VSS strap lies 2.6 um west of its VDD
-strap (1.0 um apart). The top must feed every strap.
+The supply pins are the M9 straps, 1.6 um wide at a 10.8 um pitch and running
+from y 2.151 to 128.529 um: 17 for VDD, at x 9.678 to 182.478 um, and 18 for
+VSS, at x 7.078 to 190.678 um. Each VSS strap but the last lies 2.6 um west of
+a VDD strap (1.0 um apart). The top must feed every strap.
 
 Static drop
 ^^^^^^^^^^^
 
-The limit is 3% of 0.7 V, 21 mV on each rail. At 0.7 V a macro at the plan's
-1.5 mW draws 2.1 mA. The ir check of the whole sign-off run loads every
-instance with its power in the workload at TT, 90.1 mW in all (129 mA on each
-rail, 14 mA for each M9 strap), and each macro carries the plan's 1.5 mW on
-top of its view's own figure. A bank then draws 4.59 mW (6.6 mA) and a heads
-or tails file 7.56 mW (10.8 mA). The M9 straps are the sources, so the drop
-builds up from V8 down.
+The limit is 3% of 0.63 V, 18.9 mV on each rail, since the targets stand at
+SS, 0.63 V and 100 C. The ir check loads every instance with its power in the
+workload at SS, and each macro carries the plan's 1.5 mW on top of its view's
+own figure. At 0.63 V those 1.5 mW draw 2.4 mA, 11% more current than at
+0.7 V. The M9 straps are the sources, so the drop builds up from V8 down.
 
-The worst place is a macro east of the last pair of straps. Engine 1's tails
-file spans x 184.6 to 192.9 um, while the last VDD strap is at 182.5 um and
-the last VSS strap at 179.9 um. Its VSS current must run about 9 um sideways.
-One M8 VSS strap crosses the file, and 8.8 um of it is 5.5 squares at
-0.401 ohm, 2.2 ohm. The six M6 VSS straps across the file share the current
-from the M7 strap at x 177.9 um, each 37.5 squares at 0.38 ohm (14.3 ohm),
-2.4 ohm for the six. The two paths in parallel give about 1.1 ohm, so the
-file's 10.8 mA drops about 12 mV, and the cells around it add to that. At
-1.5 mW alone the file's share would be about 2.4 mV. Two M8 VDD straps cross
-the same file, which is why VDD drops less. These sheet resistances are the
-ones that the ir check uses.
+The pitch of M8 and M9 is set by the macros at the die's edges. With 21.6 um
+the last pair of M9 straps would stand about 9 um west of engine 1's tails
+file (x 184.6 to 192.9 um), which draws about 10.8 mA. Its VSS current would
+then run sideways through one M8 strap (8.8 um, 5.5 squares at 0.401 ohm,
+2.2 ohm) and six M6 straps from the M7 strap at x 177.9 um (each 37.5 squares
+at 0.38 ohm, 2.4 ohm for the six), about 1.1 ohm in parallel, so the file
+alone would drop about 12 mV. With the cells around it, release 1.0's
+sign-off read 18.8 mV on VSS at TT at that pitch, the whole margin at SS.
 
-===============================  ==============================  ======================
-Figure                           Value                           Run
-===============================  ==============================  ======================
-Limit on each rail               21 mV (3% of 0.7 V)             Plan
-Drop on VSS                      2.69% (18.8 mV), limit 3%       Whole sign-off
-Drop on VDD                      1.97% (13.8 mV)                 Whole sign-off
-Worst place, both rails          Engine 1's tails, x 188.76 um   Whole sign-off
-Power at TT, of it macros        90.1 mW, 72.9 mW                Whole sign-off
-Sideways drop of that file       About 12 mV                     Derived above
-===============================  ==============================  ======================
+M8 and M9 carry no signals, so a denser grid there costs no routing. At
+10.8 um, and the width kept at 1.6 um because M9 is thin (0.4 ohm a square),
+every macro has a pair of M9 straps within 5.4 um of any of its points. The
+tails file's sideways path shrinks to about 4.5 um, and two or three M8 pairs
+cross each 33.6 um file instead of one or two, so its resistance falls to
+about 0.3 ohm and its share of the drop to about 3 mV. These sheet resistances
+are the ones that the ir check uses.
+
+=================================  ==============================  ==========================
+Figure                             Value                           Run
+=================================  ==============================  ==========================
+Limit on each rail                 18.9 mV (3% of 0.63 V)          Plan
+Drop on VSS                        1.38% (8.7 mV)                  Sign-off of release 1.3
+Drop on VDD                        1.36% (8.6 mV)                  Sign-off of release 1.3
+Worst place, VSS                   Engine 0's heads, x 54.70 um    Sign-off of release 1.3
+Worst place, VDD                   Engine 1's tails, x 188.76 um   Sign-off of release 1.3
+Power at SS, of it macros          87.4 mW, 72.9 mW                Sign-off of release 1.3
+Sideways drop of the tails file    About 3 mV                      Derived above
+=================================  ==============================  ==========================
 
 The macros have typical views only, so their power and with it the drop are
 estimates.
@@ -557,13 +562,13 @@ the tree came out earlier and left 80 ps of the budget at the latest pin.
 ======================================  ============================  =============================
 Figure                                  Value                         Run
 ======================================  ============================  =============================
-``core_clk`` insertion at SS            257.7 to 299.5 ps             ``make check-clock``
-``core_clk`` skew at SS                 41.8 ps                       ``make check-clock``
-Clock latency, mean arrival at SS       258.3 ps                      Whole sign-off
-Clock skew                              36.0 ps                       Whole sign-off
-Clock-pin slew at TT                    46.8 ps (limit 60 ps)         Whole sign-off
-``fab_clk`` mean arrival at SS          80.7 ps                       Whole sign-off
-Clock buffers                           1,072                         Clock tree stage
+``core_clk`` insertion at SS            257.7 to 299.5 ps             ``make check-clock``, aaff129
+``core_clk`` skew at SS                 41.8 ps                       ``make check-clock``, aaff129
+Clock latency, mean arrival at SS       258.3 ps                      Release 1.0 sign-off
+Clock skew                              36.0 ps                       Release 1.0 sign-off
+Clock-pin slew at TT                    46.8 ps (limit 60 ps)         Release 1.0 sign-off
+``fab_clk`` mean arrival at SS          80.7 ps                       Release 1.0 sign-off
+Clock buffers                           1,072                         Clock tree stage, aaff129
 ======================================  ============================  =============================
 
 Spare cells
@@ -657,7 +662,6 @@ Setting             ``sfq_slice``                         ``sfq_slice4``
 ==================  ====================================  ====================================
 Die, core           ``0 0 196.02 130.68``,                ``0 0 225.18 150.12``,
                     ``3.078 2.16 192.942 128.52``         ``3.024 2.16 222.156 147.96``
-M8 and M9 straps    1.6 um wide, 21.6 um pitch            1.6 um wide, 10.8 um pitch
 Scan order          By place                              By clock net, then by place
 Clock taps          By place                              By engine, other pins by place
 ==================  ====================================  ====================================
@@ -709,30 +713,22 @@ clock buffers join no fence and would be pushed out of it.
 Power grid
 ^^^^^^^^^^
 
-The derivation starts from the slice's sign-off. There, 90.1 mW at TT, 72.9 mW
-of it in 12 macros, gave 2.69% on VSS, and about 12 mV of the 18.8 mV came
-from one heads-and-tails file (10.8 mA) whose current ran 9 um sideways to the
-last pair of M9 straps. At four engines the same workload scales to about
-97 mW in 16 macros and 23 mW in the cells, 120 mW or 172 mA on each rail.
-With the slice's 21.6 um pitch the last M9 pair would stand 16 um from the
-east edge, where the tails files of engines 1 and 3 lie, and their drop would
-exceed the slice's.
+The derivative has the slice's grid. Twenty M9 straps of each rail run from
+x 9.624 to 214.824 um (VDD) and from x 7.024 to 212.224 um (VSS), and every
+macro has a pair within 5.4 um of any of its points. At four engines the
+workload draws about a third more than the slice's, most of it in the four
+extra macros, so the drop rises by less than that.
 
-M8 and M9 carry no signals, so a denser grid there costs no routing. We halve
-their pitch to 10.8 um and keep the width of 1.6 um, since M9 is thin
-(0.4 ohm a square). Twenty straps of each rail then run from x 9.624 to
-214.824 um (VDD), and every macro has a pair within 5.4 um of any of its
-points. The worst file's sideways path shrinks to about 4.5 um and three M8
-pairs cross each 33.6 um file instead of one or two, so its resistance falls
-from about 1.1 ohm to about 0.3 ohm, and its share of the drop from about
-12 mV to about 3 mV. The rest of the drop, the via stacks and the cells' own
-current, stays near the slice's, so we expect well under the 3% limit on each
-rail. The lower layers keep the slice's straps.
+=================================  ==============================  ==========================
+Figure                             Value                           Run
+=================================  ==============================  ==========================
+Drop on VSS                        1.58% (10.0 mV)                 Sign-off of release 1.3
+Drop on VDD                        1.48% (9.3 mV)                  Sign-off of release 1.3
+Worst place, both rails            Engine 1's tails, x 217.98 um   Sign-off of release 1.3
+Power at SS, of it macros          115.7 mW, 97.2 mW               Sign-off of release 1.3
+=================================  ==============================  ==========================
 
-The sign-off record run of the derivative (run record Layout of the
-four-engine derivative) read 1.20% (8.4 mV) on VDD and 1.28% (9.0 mV) on VSS,
-both at engine 1's tails file, with 119.6 mW at TT, 97.2 mW of it in the
-macros. Both figures rest on the SRAMs' typical-only views and are estimates.
+Both figures rest on the SRAMs' typical-only views and are estimates.
 
 Clock trees and scan
 ^^^^^^^^^^^^^^^^^^^^
