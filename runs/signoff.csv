@@ -93,7 +93,7 @@ sfq_slice4,bench_held_credit_wait_cycles_engine0,6
 sfq_slice4,bench_held_credit_wait_cycles_engine1,5
 sfq_slice4,bench_held_credit_wait_cycles_engine2,5
 sfq_slice4,bench_held_credit_wait_cycles_engine3,4
-sfq_slice4,bench_late_random_aged_requeues,181
+sfq_slice4,bench_late_random_aged_requeues,217
 sfq_slice4,bench_late_requeue_finish_tag,3.22176e+06
 sfq_slice4,bench_late_requeue_wrap_finish_tag,1.67608e+07
 sfq_slice4,bench_r9_credit_interval_cycles,4.2
