@@ -130,8 +130,8 @@ Runs
 The sign-off command allows twelve runs, so three entries chain tests in one
 run: ``+test=ahb_bus`` runs ahb and then bus_reset, ``+test=cases_share`` runs
 cases and then decision_share, and ``+test=late_and_random`` runs
-late_requeue, late_random and random, in that order, since the late requeue
-needs ``V`` at 0. Each test also runs alone under its own name.
+late_requeue, late_random, random and neighbour_marks, in that order, since the
+late requeue needs ``V`` at 0. Each test also runs alone under its own name.
 
 Sign-off runs each entry once, with ``+period_ns=0.909`` added, and every run
 applies ``core_clk`` at that period, ``fab_clk`` at 2.5 ns in a random phase,
@@ -176,18 +176,20 @@ and both resets active low. Each run ends with ``BENCH PASS`` or
        buffer while dec_ready is low, five queues a round in one bucket,
        chosen so that each buffer entry carries every queue bit at 1 and at
        0 (queues 255, 254, 253, 251, 247, then 0, 1, 2, 4, 8, each set twice
-       in rotated order). Next, on every engine, a pop moves to a queue two
-       buckets on while another queue, whose tag was taken before the move,
-       is filed further on in the next cycle, and a second credit sent right
-       behind the first pops that queue three cycles after the move. The
-       queue lies 0x155 or 0x2AA buckets beyond the first, so every distance
-       bit is 1 once and 0 once, and its enqueue edge runs over the four
-       edges that can file it right after the move. ``VIRTUAL_TIME`` is read
-       after each trial. The run ends with a requeue sent around its own
+       in rotated order). The slot rounds and the hold rounds follow (see
+       Fixed decision slots and Reserved turns after a hold). Next, on every
+       engine, a pop moves to a queue two buckets on while another queue,
+       whose tag was taken before the move, is filed further on in the next
+       cycle, and a second credit sent right behind the first pops that queue
+       three cycles after the move. The queue lies 0x155 or 0x2AA buckets
+       beyond the first, so every distance bit is 1 once and 0 once, and its
+       enqueue edge runs over the four edges that can file it right after the
+       move. ``VIRTUAL_TIME`` is read after each trial. The run ends with a requeue sent around its own
        decision, 1 cycle before to 3 cycles after the credit: it must be a
        duplicate when taken up to the cycle in which the pop commits, and is
        filed after that.
-     - R5, the fill records, the commit-cycle duplicate
+     - R5, the fill records, the commit-cycle duplicate, the decision
+       merge's turns after a hold
    * - ``+test=review``
      - R1: a ``new`` enqueue at each offset from -4 to 3 cycles around the pop
        that moves to a later bucket, served before the queues further on. R2:
@@ -256,7 +258,7 @@ and both resets active low. Each run ends with ``BENCH PASS`` or
        both resets. In-flight accesses must end with ERROR while the fabric
        runs; a cut write leaves the old or the new weight.
      - R6, S4
-   * - ``+test=late_and_random +seed=5``, last random
+   * - ``+test=late_and_random +seed=5``, then random
      - Random traffic, bursts, dec_ready stalls, length 0, duplicates, bad
        IDs, weight writes and register reads.
      - all scoring paths
@@ -281,6 +283,12 @@ and both resets active low. Each run ends with ``BENCH PASS`` or
      - Random traffic at g = 12 with increments up to 4.2 million and each
        requeue held up to 800 cycles after its decision.
      - The epoch rule for requeues
+   * - ``+test=late_and_random +seed=5``, last neighbour_marks
+     - From a fresh core at g = 12, on every engine, each queue's tag one
+       epoch old and ahead of V when it comes back, with the other queue of
+       its pair written after the epoch moved. Odd queues first, then even
+       ones.
+     - The epoch marks of every queue
 
 Figures
 -------
@@ -381,6 +389,19 @@ with the mutant applied by hand to a copy of the RTL.
        at that tag starts at V.
      - ``+test=models``, the marks two epochs old, for queues 0 to 251 of
        every engine
+   * - ``calm_cycles`` bit 0 inverted in the window's compare
+       (``sfq_dispatch``)
+     - Every turn goes round robin for five cycles after a hold, not four. A
+       fresh credit due in the fifth cycle can lose its reserved turn to a
+       buffered decision, and at three engines it is then answered after 6
+       cycles, within the limit.
+     - ``+test=errors``, the hold rounds (see Reserved turns after a hold)
+   * - A write of queue q ^ 1 clears the previous mark of queue q in place
+       of a write of q (``sfq_tag``, engine 0, applied by hand)
+     - A tag one epoch old that still leads V stops counting once the other
+       queue of its pair is written, and its queue starts at V.
+     - ``+test=late_and_random``, neighbour_marks (see Epoch marks of
+       neighbouring queues)
 
 The two epoch mark mutants were run again, because the models run now builds
 its old marks another way (see Requeues long after their decisions). Applied
@@ -408,6 +429,18 @@ stray bit sits in the before-previous mark beside a set previous mark, which
 again takes precedence, and the next shift overwrites it. No lookup can
 therefore see it, and every sequence of writes and shifts gives the same
 start tags as the design.
+
+The draw on the current RTL reported this survivor again, as mutant 20, and
+its description names bit 0 of a constant in the queue compare
+(``tag_queue == 8'(q)``) in the logic of the previous mark. In the sign-off's
+mutant netlist its switch inverts the constant 0 that a write of queue 240
+stores in that mark, not the compare, so it is the survivor above. A mutation
+of the compare itself, which lets a write of q ^ 1 clear the previous mark of
+q, can be seen, and neighbour_marks was added for it. Applied by hand, the
+mutant as built still passes late_and_random on both slices. With the hold
+rounds and neighbour_marks in the bench, the mutant check of the three-engine
+slice caught 49 of its 50 mutants, mutant 19 (``calm_cycles``) in the errors
+run, and mutant 20 survived every run.
 
 Four-engine mutants
 ^^^^^^^^^^^^^^^^^^^
@@ -708,6 +741,100 @@ too at four engines. Since commit 83bd1bf every turn goes round robin for
 four cycles after the shaper has held a decision, and the shares come out
 even.
 
+Reserved turns after a hold
+---------------------------
+
+For four cycles after a cycle in which the shaper held a decision, every turn
+on the decision merge goes round robin, and from the fifth cycle on a fresh
+credit keeps its reserved turn (the interface document, section Latency and
+rate). A credit sent once dec_ready has risen is due in the fifth cycle at the
+earliest. The slot rounds send their credits two or more edges after the hold,
+so no decision of theirs was due in that cycle, and a merge that kept the
+round robin for a fifth cycle survived the sign-off's mutant runs. At three
+engines it delays such a credit to 6 cycles, which the limit allows.
+
+The errors run follows the slot rounds with the hold rounds. Each case first
+sends engine g a credit while it has nothing listed and then lists a queue
+for it, so that its decision takes a free turn and moves the round robin past
+g. Every engine but a then lists four queues and gets their credits while
+dec_ready is low, which fills the output register, the spare and their
+buffers. The hold ends at edge H, either with that fill or after dec_ready has
+been high for two edges and low again for H alone. Engine a gets one credit
+at edge H + d, so that its decision is due in cycle d + 4 after the hold.
+Every engine is a and g in turn, with d from -3 to 3 and both kinds of hold,
+126 cases at three engines and 224 at four. The run checks:
+
+* a credit due after the window (d of 1 to 3) is answered after the latency
+  that the slot rounds measured (5 cycles), and at d = 1 another engine still
+  has a decision to send after that turn;
+* a credit due inside the window is answered after 5 to ``ENGINES`` + 4
+  cycles, since the round robin serves each other engine at most once before
+  it, and one cycle more at d = -3, where the decision is due in the cycle
+  right after the hold, in which the merge is closed;
+* in at least one case a credit due in the window's last cycle (d = 0) loses
+  its turn, so the window is not shorter than four cycles.
+
+The mutants were applied by hand to a copy of the RTL and selected at run
+time, and the table counts the (a, g, hold) triples.
+
+.. list-table:: Hold rounds
+   :header-rows: 1
+
+   * - RTL
+     - Engines
+     - d = 1 answered late
+     - d = 0 lost its turn
+     - errors run
+   * - Revision C
+     - 3
+     - 0 of 18
+     - 6 of 18
+     - passes
+   * - Revision C
+     - 4
+     - 0 of 32
+     - 24 of 32
+     - passes
+   * - ``calm_cycles`` bit 0 inverted in the window's compare (five cycles)
+     - 3
+     - 12 of 18, after 6 cycles
+     - 6 of 18
+     - fails, 12 checks
+   * - ``calm_cycles`` bit 0 inverted in the window's compare (five cycles)
+     - 4
+     - 20 of 32, after 6 or 7 cycles
+     - 24 of 32
+     - fails, 28 checks
+   * - Window of three cycles (``calm_cycles < 3``)
+     - 3
+     - 0 of 18
+     - 0 of 18
+     - fails, 1 check
+   * - Window of three cycles (``calm_cycles < 3``)
+     - 4
+     - 0 of 32
+     - 0 of 32
+     - fails, 1 check
+
+With the window of five cycles the three-engine run failed with
+
+.. code-block:: text
+
+   CHECK FAILED errors: engine 0 credit 1 edges after a long hold (round robin
+   past engine 0) answered after 6 cycles, not 5 (core edge 7330, time 6662516)
+
+and at four engines 8 of the 20 late credits were answered after 7 cycles,
+which the 6-cycle limit catches as well. The window of three cycles failed
+only on the last check:
+
+.. code-block:: text
+
+   CHECK FAILED errors: no credit due in the last cycle of the round-robin
+   window after a hold lost its turn (core edge 20965, time 19056731)
+
+The hold rounds take the errors run from 11 us to 24 us of simulated time at
+three engines and from 15 us to 39 us at four.
+
 Requeues long after their decisions
 -----------------------------------
 
@@ -763,6 +890,58 @@ itself (see the runs table), which takes 252 weight writes on each engine,
 about 25 us of bus time, so the bench's watchdog was raised from 60 us to
 100 us for every run.
 
+Epoch marks of neighbouring queues
+----------------------------------
+
+The tag unit keeps three epoch marks for every queue. A tag write sets the
+current mark of its own queue and clears its other two, and an epoch move
+shifts every queue's marks by one. A stored tag one epoch old counts only
+while its previous-epoch mark is set. Queues that differ in bit 0 (a pair)
+sit side by side in these vectors. A write that cleared the other queue's
+mark would show only when that queue's tag is one epoch old and still leads
+V, and no run was aimed at that case.
+
+The neighbour_marks test ends the late_and_random run. It starts from a core
+reset and runs at g = 12 on every engine at once. A driver of inverse weight
+65,535 takes V to bucket 1,022 of its epoch. The victims, the odd queues in
+the first pass, then file with length 16,383, so that their tags end in bucket
+1 of the next epoch, and the even queues file with length 64. A mover takes V
+to the first bucket of the next epoch, where every even queue files again and
+starts at V. Then each victim comes back, as a new event or a requeue in turn,
+and a marker queue files after them. A victim's tag is one epoch old and leads
+V by 8,191, so the victim starts a bucket on, and the marker, which starts in
+the current bucket, must be served first and the victims after it in filing
+order. ``VIRTUAL_TIME`` and the last victim's ``FINISH_TAG`` are read back. The
+second pass repeats this an epoch later with the even queues as victims.
+Queues 0 to 251 run with drivers 252 and 253 and mover 254, and after a
+second core reset queues 252 to 255 run with drivers 0 and 1 and mover 2. The
+test takes the late_and_random run from 11 us to 21 us of simulated time at
+three engines and from 12 us to 23 us at four.
+
+Each mutant below was applied by hand to the tag unit of engine 0 in a copy
+of the RTL.
+
+.. list-table:: neighbour_marks
+   :header-rows: 1
+
+   * - RTL
+     - late_and_random, both slices
+   * - Revision C
+     - passes
+   * - A write of queue 241 clears the previous mark of queue 240, and a
+       write of queue 240 leaves it
+     - fails, ``engine 0: queue 240 served ahead of marker queue 1, which was
+       filed after it at V``
+   * - The same for queue 35 and queue 34
+     - fails, ``engine 0: queue 35 served ahead of marker queue 0, which was
+       filed after it at V``
+   * - The same for every queue
+     - fails, first in late_random at a register read, then in every pass of
+       neighbour_marks
+   * - A write of queue 240 sets its previous mark along with its current
+       one (sign-off mutant 20 as built)
+     - passes
+
 Four engines
 ------------
 
@@ -812,3 +991,6 @@ What is not covered
   one.
 * Only the bus_reset run puts the slice on a bus with other slaves. The other
   runs drive HREADY from the slice's own HREADYOUT.
+* neighbour_marks writes the other queue of a pair only after V has been
+  read back in the new epoch, never in the cycle in which the marks shift,
+  which the ports do not show.
