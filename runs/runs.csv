@@ -62,3 +62,11 @@ release_1_2_sfq_slice4,e17237a,signoff,-66.6,-432.1,11.6,,0,,,signoff run --rele
 eco_b_rebuild_driver_slice4,uncommitted,7_final,-23.6,-47.2,11.5,,0,,,trial of the patch script before 435c580: revision B ECO of sfq_slice4 with the zero test rebuilt from the length registers on engines 0 and 2 and the final gate at the chain net's driver (engine 2 joined at _052371_ by the dispatcher); engines +12.8 +7.7 -23.6 +39.5
 eco_b_rebuild_slice4,435c580,7_final,7.7,0.0,11.5,,0,,,revision B ECO of sfq_slice4 kept: zero test rebuilt from the length registers on engines 0 and 2 with the final gate at the chain net's sinks; engines +15.4 +7.7 +8.6 +39.5; 21 spares; 79 nets routed; frozen 10 of 10 on main
 ci_release_1_2,2f17c4f,ci,,,,,,,,.ci/run from a clean clone with an empty home alone on the machine with the rebuilt terms: passed in 2156 s; patch.txt and 7_final.def of both slices identical to main's build (7_final.def MD5 5014249a and 65d813ed)
+layout_c_first_slice,5db52c2,6_final,32.6,0,10.2,,0,,77777,revision C first layout (RTL 3572307) from a clean build at 10.8 um M8/M9 pitch: flow +20.4/+11.1 ps; signoff --only slack,power,ir: power 86.59 mW at SS; drop 1.38% VSS; merge later replaced
+layout_c_first_slice4,5db52c2,6_final,35.3,0,10.7,,0,,99047,revision C first layout of sfq_slice4 (RTL 3572307): flow +29.2/+11.3 ps; power 115.67 mW at SS; drop 1.58% VSS
+layout_c_slice,83bd1bf,6_final,32.5,0,10.3,,0,12477.3,79418,revision C layout as released: flow +26.6/+11.1 ps after the ECO (4 hold buffers); signoff --only slack,power,ir,clocks: 87.37 mW at SS; drop 1.38% VSS 1.36% VDD; 6_final.def MD5 1d5affc8
+layout_c_slice4,83bd1bf,6_final,29.8,0,9.8,,0,,99000,revision C layout of sfq_slice4 as released: flow +22.0/+11.4 ps after the ECO (2 hold buffers and 1 resize); signoff --only: 115.75 mW at SS; drop 1.58% VSS 1.48% VDD; 6_final.def MD5 5b6d7658
+release_1_3_sfq_slice,efc1a91,signoff,32.5,,10.3,,0,12477.3,79418,make signoff from a clean clone with an empty home and the release bars: SIGNOFF PASS 29 checks; record 38 of 38; mutants 93.3% (survivors 19 and 20) and 100%; 2816 s
+ci_release_1_3,3e42689,ci,,,,,,,,.ci/run from a clean clone with an empty home beside the sfq_slice4 release run: passed in 1074 s
+ci_release_1_3_tests,1feef74,ci,,,,,,,,.ci/run from a clean clone with an empty home beside the sfq_slice4 release run, with the bench's hold rounds and neighbour marks: passed in 1004 s
+release_1_3_sfq_slice4,3e42689,signoff,29.8,,9.8,,0,16050.9,99254,make signoff-slice4 from a clean clone with an empty home and the release bars: SIGNOFF PASS 29 checks; record 94 of 94; mutants 90.0% (survivors 5 9 26) and 95.0% (91); 5003 s

@@ -9,139 +9,136 @@ Software sets weights and bucket granularity over AHB-Lite. The slice
 (`sfq_slice`) is closed flat on ASAP7 at 1.1 GHz, with three engines and 12
 SRAM macros (the size rule of the specification picks three; see
 runs/engine_count.rst). Its four-engine derivative (`sfq_slice4`), for
-gateways that serve four access ports with one slice, is the same frozen RTL
-at four engines under a top of its own, with 16 SRAM macros, closed flat the
-same way.
+gateways that serve four access ports with one slice, is the same RTL at four
+engines under a top of its own, with 16 SRAM macros, closed flat the same way.
 
 ![Final layout, registers coloured by unit](doc/layout.png)
 
-The picture is the final layout of commit aaff129 (`make picture`). Registers
-are coloured by unit: dispatcher light green, AHB slave and its crossing
-yellow, tag units cyan, queue-state units magenta, bucket lists red, bitmaps
-dark green and dequeue units purple. The queue-state banks are the magenta
-blocks and the bucket heads and tails the dark red ones. Logic cells keep no
-unit's name and are grey. Engines 0 and 1 have their macros at the north edge,
-engine 2 at the south-west.
+The picture is the final layout of `sfq_slice` at release 1.3 (`make
+picture`). Registers are coloured by unit: dispatcher light green, AHB slave
+and its crossing yellow, tag units cyan, queue-state units magenta, bucket
+lists red, bitmaps dark green and dequeue units purple. The queue-state banks
+are the magenta blocks and the bucket heads and tails the dark red ones. Logic
+cells keep no unit's name and are grey. Engines 0 and 1 have their macros at
+the north edge, engine 2 at the south-west.
 
 ![Final layout of the four-engine derivative](doc/layout_slice4.png)
 
-The second picture is the final layout of `sfq_slice4` at commit 17fff69
-(`make picture-slice4`), in the same colours. Each engine holds one quarter,
-engines 0 and 1 in the north half and 2 and 3 in the south half, with its four
-macros along its outer edge: the two queue-state banks (magenta) face each
-other across the tag unit, and the heads and tails (dark red) across the
-bucket lists. The dispatcher lies across the middle, and the AHB slave at the
-south edge's centre between engines 2 and 3.
+The second picture is the final layout of `sfq_slice4` at release 1.3 (`make
+picture-slice4`), in the same colours. Each engine has its four macros along
+its quarter's outer edge, engines 0 and 1 in the north half and 2 and 3 in the
+south half: the two queue-state banks (magenta) face each other across the tag
+unit, and the heads and tails (dark red) across the bucket lists. The
+dispatcher lies across the middle, and the AHB slave at the south edge's
+centre between engines 2 and 3.
 
-The slice is signed off at its targets as release 1.0, and the derivative as
-release 1.1; the runs and their figures are below. Revision B of both, a
-metal-only change of those layouts, is signed off as release 1.2 (sections
-Revision B and Release 1.2).
+Revision C of both slices is signed off at its targets as release 1.3, from a
+new layout of each; the runs and their figures are below.
 
 | Revision | `ID[7:4]` | Layouts | Change | State |
 |---|---|---|---|---|
 | A | 0 | releases 1.0 (`sfq_slice`, aaff129) and 1.1 (`sfq_slice4`, 17fff69) | first release | signed off |
-| B | 1 | revision A's base layers with a patch on metal and spare gates | an event of length 0 leaves the engine's calendar empty, as the interface document gives; revision field in `ID` | signed off, release 1.2 (`sfq_slice` from ceba4ee, `sfq_slice4` from ed88728) |
+| B | 1 | revision A's base layers with a patch on metal and spare gates | an event of length 0 leaves the engine's calendar empty; revision field in `ID` | signed off, release 1.2 (`sfq_slice` from ceba4ee, `sfq_slice4` from ed88728) |
+| C | 2 | new layouts of both slices from `rtl/` | the AHB slave answers from the first edge after its reset; the decision merge serves every waiting engine in turn after the shaper held a decision; every stored tag is judged by its age; power and static drop at SS | signed off, release 1.3 (`sfq_slice` from efc1a91, `sfq_slice4` from 3e42689) |
 
 ## Targets and results
 
-The RTL is frozen at commit 0b2d9a8 (runs/rtl_freeze.rst). An RTL change
-needs a reason from a report, a review or a failing test, written in its
-commit and its run record.
+The RTL of revision C is commit 83bd1bf. An RTL change needs a reason from a
+report, a review or a failing test, written in its commit and its run record.
+The figures below are from the release 1.3 sign-off runs (runs/release_1_3.rst)
+unless another command is named.
 
-### `sfq_slice`, release 1.0
+### `sfq_slice`
 
-`make signoff` from a clean clone of the release commit aa34533, whose layout
-is that of commit aaff129, ran the sign-off command with the release bars in
-both modes at SS, TT and FF and gave **SIGNOFF PASS** (29 checks passed;
-runs/release_1_0.rst). The figures below are from that run unless another
-command is named.
+`make signoff` from a clean clone of commit efc1a91, with an empty home, ran
+the sign-off command with the release bars in both modes at SS, TT and FF and
+gave **SIGNOFF PASS** (29 checks passed, record 38 of 38).
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV, 27 ps uncertainty | 909 ps, slack >= 0 | +30.6 ps | met |
-| Fabric clock, setup at SS, 75 ps uncertainty | 2.5 ns, slack >= 0 | +805.2 ps | met |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +33.4, +18.3, +10.3 ps | met |
-| Shift mode, both clocks at 10 ns | slack >= 0 | setup +7.60 ns, hold +10.3 ps | met |
-| Core clock insertion at SS | <= 380 ps | 258.3 ps mean; 257.7 to 299.5 ps by `make check-clock` | met |
-| Clock skew, port skew | | 36.0 ps, 18.0 ps | |
-| Clock-pin slew at TT | <= 60 ps | 46.8 ps | met |
+| Core clock, setup at SS with 5% OCV, 27 ps uncertainty | 909 ps, slack >= 0 | +32.5 ps | met |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +27.2, +18.9, +10.3 ps | met |
+| Shift mode, both clocks at 10 ns | slack >= 0 | setup +7.63 ns, hold +10.3 ps | met |
+| Core clock insertion at SS | <= 380 ps | 264.4 ps mean arrival; 268.8 to 310.6 ps by `make check-clock` | met |
+| Clock skew, port skew | | 38.6 ps, 13.6 ps | |
+| Clock-pin slew at TT | <= 60 ps | 47.0 ps | met |
 | Credit to decision | <= 6 cycles | 5 | met |
 | Enqueue to searchable | <= 8 cycles | 6 | met |
 | Decision and enqueue interval | 4 cycles | 4.0, 4.0 | met |
 | Port budgets (360, 455, 1,000 ps) | as locked | constraints and electrical checks pass | met |
-| Size | planned about 80,000 instances and 16 macros at four engines | three engines by the size rule, 12 macros, 75,995 placed cells (67,680 logic cells) | met |
-| Outline 1.5:1, 63% starting utilization | 1.5:1, 63%; die at most 25,616 um2 | die 196.02 x 130.68 um (25,616 um2), core 23,991 um2; 63.1% at the floorplan, 66.8% final by `make check-outline` | met |
-| Spare cells | about 1% of the cell area | 130 clusters, 1,170 cells, 1.01% | met |
+| Size | planned about 80,000 instances and 16 macros at four engines | three engines by the size rule, 12 macros, 79,418 placed cells (70,638 logic cells after synthesis) | met |
+| Outline 1.5:1, 63% starting utilization | 1.5:1, 63%; die at most 25,616 um2 | die 196.02 x 130.68 um (25,616 um2), core 23,991 um2; 64.3% at the floorplan, 68.5% final | met |
+| Spare cells | about 1% of the cell area | 131 clusters, 1,179 cells, 0.92% of the standard cells at the spare stage | met |
 | Signal layers M1 to M7, supply on M8 and M9 | | routing check passed | met |
-| SLVT share | <= 28% | 2.8% (`make check-vt`) | met |
-| Static IR drop at 1.5 mW a macro, fed at the M9 pins | <= 3% | 2.69% (18.8 mV), estimate | met |
-| Power at TT, function workload | | 90.1 mW (macros 72.9 mW), estimate | |
+| SLVT share | <= 28% | 2.95% (`make check-vt`) | met |
+| Static IR drop at SS, 1.5 mW a macro, fed at the M9 pins | <= 3% on each rail | VSS 1.38% (8.7 mV), VDD 1.36% (8.6 mV), estimate | met |
+| Power at SS, function workload | | 87.4 mW (macros 72.9 mW), estimate | |
 | Router violations, DRC, LVS | 0 | 0, 0 beyond stock classes, pass | met |
-| Equivalence with the synthesized netlist and the RTL | pass | pass (rtl: 72 of 49,800 points by random cycles) | met |
+| Equivalence with the synthesized netlist and the RTL | pass | pass (rtl: 72 of 49,770 points by random cycles) | met |
 | Gate-level simulation, crossings, structure | pass | pass | met |
-| No 256x64 macro | none | none (make check-release) | met |
+| No 256x64 macro | none | none (`make check-release`) | met |
 | Coverage, lines and branches | >= 90% | 99.9%, 99.7% | met |
 | Mutants, all and control | >= 85%, >= 70% | 93.3%, 100% | met |
 
 Figures that rest on the SRAMs' typical-only views (paths through the
 macros, power and IR drop) are estimates.
 
-### `sfq_slice4`, release 1.1
+### `sfq_slice4`
 
-`make signoff-slice4` from a clean clone of the release commit cb40620, whose
-layout is that of commit 17fff69, ran the sign-off command with the release
-bars in both modes at SS, TT and FF and gave **SIGNOFF PASS** (29 checks
-passed, the outline goal and the record check of 85 figures among them;
-runs/release_1_1.rst). The figures below are from that run unless another
-command is named; the fabric clock's slack is from the record run of the same
-layout (runs/derivative_layout.rst).
+`make signoff-slice4` from a clean clone of commit 3e42689, with an empty
+home, ran the sign-off command with the release bars in both modes at SS, TT
+and FF and gave **SIGNOFF PASS** (29 checks passed, record 94 of 94).
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV, 27 ps uncertainty | 909 ps, slack >= 0 | +30.5 ps | met |
-| Fabric clock, setup at SS, 75 ps uncertainty | 2.5 ns, slack >= 0 | +853.9 ps | met |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +34.3, +20.1, +11.6 ps | met |
-| Shift mode, both clocks at 10 ns | slack >= 0 | setup +7.55 ns, hold +11.6 ps | met |
-| Core clock insertion at SS, every flop and all 16 macro clock pins | <= 380 ps | 273.9 ps mean; 269.7 to 321.5 ps by `make check-clock-slice4` | met |
-| Clock skew, port skew | | 46.0 ps, 22.3 ps | |
-| Clock-pin slew at TT | <= 60 ps | 48.4 ps | met |
+| Core clock, setup at SS with 5% OCV, 27 ps uncertainty | 909 ps, slack >= 0 | +29.8 ps | met |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +33.9, +20.7, +9.8 ps | met |
+| Shift mode, both clocks at 10 ns | slack >= 0 | setup +7.63 ns, hold +9.8 ps | met |
+| Core clock insertion at SS, every flop and all 16 macro clock pins | <= 380 ps | 265.9 ps mean arrival; 271.9 to 306.8 ps by `make check-clock-slice4` | met |
+| Clock skew, port skew | | 32.6 ps, 12.0 ps | |
+| Clock-pin slew at TT | <= 60 ps | 45.0 ps | met |
 | Credit to decision, every engine | <= 6 cycles | 5 | met |
 | Enqueue to searchable, every engine | <= 8 cycles | 6 | met |
 | Decision and enqueue interval, every engine, link busy every cycle | 4 cycles | 4.0, 4.0; link occupancy 1.0 | met |
 | Port budgets (360, 455, 1,000 ps) | as locked | constraints and electrical checks pass | met |
-| Size | planned about 80,000 instances and 16 macros | 16 macros, 99,534 placed cells (90,087 logic cells) | see below |
-| Outline 1.5:1, 63% starting utilization | 1.5:1, 63%; die at most 33,805 um2 | die 225.18 x 150.12 um (33,804 um2), core 31,949 um2; 63.1% at the floorplan, 66.8% final | met |
-| Spare cells | about 1% of the cell area | 165 clusters, 1,485 cells, 0.96% at the spare-cell stage, 0.91% of the final cell area | met |
+| Size | planned about 80,000 instances and 16 macros | 16 macros, 99,254 placed cells (89,850 logic cells after synthesis) | see below |
+| Outline 1.5:1, 63% starting utilization | 1.5:1, 63%; die at most 33,805 um2 | die 225.18 x 150.12 um (33,804 um2), core 31,949 um2; 63.0% at the floorplan, 66.7% final | met |
+| Spare cells | about 1% of the cell area | 187 clusters, 1,683 cells, 1.09% of the standard cells at the spare stage | met |
 | Signal layers M1 to M7, supply on M8 and M9 | | routing check passed | met |
-| SLVT share | <= 28% | 3.5% (`make check-vt-slice4`) | met |
-| Static IR drop at 1.5 mW a macro, fed at the M9 pins | <= 3% on each rail | VDD 1.20% (8.4 mV), VSS 1.28% (9.0 mV), estimate | met |
-| Power at TT, function workload | | 119.6 mW (macros 97.2 mW), estimate | |
+| SLVT share | <= 28% | 3.73% (`make check-vt-slice4`) | met |
+| Static IR drop at SS, 1.5 mW a macro, fed at the M9 pins | <= 3% on each rail | VSS 1.58% (10.0 mV), VDD 1.48% (9.3 mV), estimate | met |
+| Power at SS, function workload | | 115.7 mW (macros 97.2 mW), estimate | |
 | Router violations, DRC, LVS | 0 | 0, 0 beyond stock classes, pass | met |
-| Equivalence with the synthesized netlist and the RTL | pass | pass (rtl: 96 of 66,071 points by random cycles) | met |
+| Equivalence with the synthesized netlist and the RTL | pass | pass (rtl: 96 of 66,029 points by random cycles) | met |
 | Gate-level simulation, crossings, structure | pass | pass | met |
 | No 256x64 macro | none | none (`make check-release-slice4`) | met |
 | Coverage, lines and branches | >= 90% | 99.9%, 99.7% | met |
-| Mutants, all and control | >= 85%, >= 70% | 96.7%, 95.0% (80.0%, 90.0% in the record run, before the sharper tests) | met |
+| Mutants, all and control | >= 85%, >= 70% | 90.0%, 95.0% | met |
 
-The size differs from the plan because each engine adds about 23,000 placed
-cells, most of them in its 1,024-bit bitmap and search, its 256-entry link
-array and its epoch vectors (runs/engine_count.rst). The planned 80,000 was
-an estimate. The derivative stays well under the limit of 160,000 cells.
+The derivative differs from the plan's size because each engine adds about
+23,000 placed cells, most of them in its 1,024-bit bitmap and search, its
+256-entry link array and its epoch vectors (runs/engine_count.rst). The
+planned 80,000 was an estimate, and the derivative stays well under the limit
+of 160,000 cells.
 
 `signoff/pending` is empty.
 
-## Release 1.0
+## Release 1.3
 
-Release 1.0 is commit aa34533, with the layout of commit aaff129. `make
-signoff` rebuilds it from a clean clone and ends in the sign-off command with
-the release bars, so any open item or unmet goal fails it. The release record
-is runs/release_1_0.rst, and runs/closure.rst gives the closure work, the ECO
-rounds and the worst paths.
+Release 1.3 is revision C of both slices, each a new layout of the sources in
+`rtl/`: `sfq_slice` from commit efc1a91 and `sfq_slice4` from commit 3e42689.
+`make signoff` and `make signoff-slice4` rebuild each from committed files in a
+clean build and end in the sign-off command with the release bars, so any open
+item or unmet goal fails them. The release record is runs/release_1_3.rst. The
+release bars compare the figures with `runs/signoff.csv`, whose rows of both
+slices were renewed from the same layouts by `signoff run --only
+bench,size,placement,routing,slack,power,exceptions,constrained,clocks
+--record`.
 
-The hand-off set is built by `make views` into `build/views` and is not
-committed. The integration notes (doc/integration.rst) give each view's
-figures, and doc/memory_release.rst the memory release.
+The hand-off sets are built by `make views` into `build/views` and
+`build/sfq_slice4/views` and are not committed. The integration notes
+(doc/integration.rst) describe the views and what the top needs, and
+doc/memory_release.rst the memory release.
 
 | View | File | How it is built |
 |---|---|---|
@@ -152,195 +149,91 @@ figures, and doc/memory_release.rst the memory release.
 | Parasitics | `sfq_slice.spef` | extraction of the final database with the kit's rules |
 | Constraints | `sfq_slice_func.sdc`, `sfq_slice_shift.sdc` | the project's SDC read in each mode on the routed tree |
 
-Closed: every check of the sign-off command, in function and shift mode at SS,
-TT and FF, with the outline goal; the project's own floorplan, outline, clock,
-threshold-voltage, scan shift, X-propagation, view and flow checks; and
-equivalence of the final netlist with the RTL.
+The four-engine set has the same files under the name `sfq_slice4`.
+
+Closed: every check of the sign-off command on both slices, in function and
+shift mode at SS, TT and FF, with every goal and the outline goal; the
+project's own floorplan, outline, clock, threshold-voltage, scan shift,
+X-propagation, view and flow checks with their failing cases; equivalence of
+each final netlist with the RTL and its refusal of a faulty netlist; the
+bench's revision C tests, each seen to fail on revision B.
 
 Open or resting on estimates:
 
 - The SRAMs have typical views only, so paths through them, the power and the
   IR drop are estimates, and their GDS cells are empty. The real memories must
   be merged before chip DRC and LVS.
-- DRC ran on 56 of 280 windows. LVS traced metal and vias to the cells' pins
-  and extracted no device, because the kit has no LVS deck.
-- Equivalence with the RTL rests 72 of 49,800 compare points on random cycles,
-  and the crossing search ran in function mode only.
-- Mutants 10 and 19 survive; the verification document gives why.
+- DRC ran on a sample of windows (56 of 280 on the slice, 74 of 368 on the
+  derivative). LVS traced metal and vias to the cells' pins and extracted no
+  device, because the kit has no LVS deck.
+- Equivalence with the RTL rests 72 of 49,770 (slice) and 96 of 66,029 (derivative)
+  compare points on random cycles, and the crossing search ran in function
+  mode only.
+- Mutants: the slice's release run left mutants 19 and 20. Tests added after
+  the release commit (commit 1feef74) catch mutant 19 (a five-cycle
+  congestion window); mutant 20 sets queue 240's previous-epoch mark beside its
+  current one, which no sequence at the ports can show (verification
+  document, section Mutants). The derivative's release run caught 27 of 30
+  and 19 of 20 and left mutants 5 (engine 2's `group_below_q[7]` stuck at 0
+  in the bitmap), 9 (`outstanding` stuck at 0 in the crossing), 26
+  (`!core_access` stuck at 1 in the AHB slave's `HRDATA` register, which
+  puts the fabric value on `HRDATA` in a core access's wait states) and 91
+  (the reset inverted in a reservation register). Mutants 9 and 91 are
+  release 1.1's (verification document, section Four-engine mutants); no
+  test was written for 5 and 26 in this release.
+- After both resets, or a core reset, a core register access in the first
+  fabric cycles ends in ERROR while the core sweeps its memories, as the
+  register map gives; an `INV_WEIGHT` write there does not land. After a
+  fabric reset alone it lands.
+- The bench runs the starving `dec_ready` patterns that were found and a
+  four-engine pattern at every credit phase. A sweep of the 231 periodic
+  patterns of period 3 to 6 and 8 open on at least half their edges, at each
+  of four credit phases, ran 99 of those 924 cases at three engines and 90 at
+  four, in a scratch copy of the bench, before its time-out.
 - The models carry no on-chip variation derate, and there is no shift-mode
   model.
 
-Known weaknesses: the worst setup path (+30.6 ps, engine 1's granularity into
-its tag unit's clamp start) crosses from one clock quarter to another. Hold at
-FF is +10.3 ps, only on scan paths between link-array entries behind
-different clock gates. There are no spare flip-flops. The ECO stage has run
-hold and resize repairs only; a setup, slew or capacitance round on the routed
-database has not been exercised.
+Known weaknesses: hold at FF is +10.3 ps on the slice, on a scan shift between
+link-array entries, and +9.8 ps on the derivative, on an input of a queue-state
+bank (an estimate, since the SRAM has a typical view only). For four cycles
+after the shaper holds a decision, a fresh credit can lose its reserved turn to
+the round robin; the bench's hold rounds allow such a credit up to `ENGINES` +
+5 cycles. Credits sent once `dec_ready` has risen keep 5 cycles. There are no
+spare flip- flops, and the ECO stage has run only hold and resize repairs on
+the routed database.
 
-## Release 1.1
+## Earlier releases
 
-Release 1.1 is the four-engine derivative `sfq_slice4` at commit cb40620,
-with the layout of commit 17fff69, beside release 1.0, which is unchanged.
-`make signoff-slice4` rebuilds it in `build/sfq_slice4` from committed files
-and ends in the sign-off command with the release bars; run from a clean clone
-with an empty home it gave SIGNOFF PASS in 116 minutes (runs/release_1_1.rst).
-`make signoff-record-slice4` renews its rows of `runs/signoff.csv`. `make
-signoff` still builds and signs off release 1.0: from a clean clone of commit
-985696d with an empty home it gave SIGNOFF PASS (29 passed, its record check
-29 of 29) in 66 minutes. The derivative's runs are in
-runs/derivative_layout.rst.
+Each earlier release rebuilds and signs off from its own commit: clone it and
+run `make signoff` or `make signoff-slice4` there.
 
-The hand-off set is built by `make views` into `build/sfq_slice4/views`, with
-the same files as release 1.0's under the name `sfq_slice4`; the integration
-notes give its figures.
-
-Closed: every check of the sign-off command, in function and shift mode at SS,
-TT and FF, with the outline goal; the project's own floorplan, outline, clock,
-clock-tap, threshold-voltage, scan shift, X-propagation, link, view and flow
-checks; and equivalence of the final netlist with the RTL.
-
-Open or resting on estimates:
-
-- Mutants: 29 of 30 caught in the all draw and 19 of 20 in the control draw.
-  Neither survivor can be seen at the ports (verification document, section
-  Four-engine mutants).
-- The SRAMs have typical views only, so paths through them, the power and the
-  IR drop are estimates, and their GDS cells are empty. The real memories must
-  be merged before chip DRC and LVS.
-- DRC ran on 74 of 368 windows. LVS traced metal and vias and extracted no
-  device.
-- Equivalence with the RTL rests 96 of 66,071 compare points on random cycles,
-  and the crossing search ran in function mode only.
-- The models carry no on-chip variation derate, and there is no shift-mode
-  model.
-
-Known weaknesses: the placement keeps 86.7% to 94.1% of each engine's
-registers in its quarter, not all of them, and no fence holds them (see the
-specification, section Four-engine derivative). Hold at FF is +11.6 ps, on a
-shift between link-array entries, which have a clock gate each; the ECO added
-5 hold buffers, against 21 in release 1.0. There are no spare flip-flops, and
-the ECO stage has again run only a hold repair on the routed database. The
-bench's slot rounds (verification document, section Fixed decision slots)
-came after the release commit, and its sign-off did not run them.
-
-## Revision B
-
-Revision B fixes revision A's erratum (interface document, section Revision
-history): in the cycle after an empty engine takes an event of length 0,
-`STATUS.CALENDAR_EMPTY` read 0 and a `GRANULARITY` write completed with ERROR,
-where the document gives 1 and OKAY. The frozen RTL stays in `rtl/`; the
-change is `eco/revision_b.patch`, which make applies to a copy with the bench.
-`make eco-final` and `make eco-final-slice4` take the released database, rebuilt
-from main with the same checksums as at the release commits, compute the patch
-from the resynthesized netlist, apply it on existing nets and spare gates, route
-only the touched nets with every other wire held, and write the ECO's
-database, fill and GDS in `build/eco_b` and `build/sfq_slice4/eco_b`. Each
-engine's fix joins the end of the engine's chain of ANDs from `read_valid` to
-the granularity write, where the 14-bit zero test of the event's length meets
-the most slack. On engines 0 and 2 of the four-engine slice that test still
-arrives too late there, so the patch computation builds the term again from the
-14 length registers' outputs on eight spare gates each, beside the registers.
-The run record is runs/eco_revision_b.rst. The three-engine slice's ECO
-figures are from commit ceba4ee (`make eco-final`, `check-flow-b`, `frozen-b`,
-`equivalence-b` and `equivalence-b-refused` on main); the four-engine slice's
-are from commit 435c580 (`make eco-final-slice4`, `check-flow-b-slice4` and
-`frozen-b-slice4` on main, and equivalence from its release clone's ECO lane);
-the sign-off figures are from the release 1.2 runs (runs/release_1_2.rst).
-
-| Check | `sfq_slice` | `sfq_slice4` |
-|---|---|---|
-| Cells added, removed, resized, moved (sign-off's frozen check) | 0, 0, 0, 0 | 0, 0, 0, 0 |
-| Spare cells used | 9 | 21 |
-| Nets rerouted | 29 | 79 |
-| Masks changed | M1 to M7, V1 to V6 (M8, M9, V7, V8 held) | M1 to M7, V1 to V6 (M8, M9, V7, V8 held) |
-| Router and rule violations | 0 | 0 |
-| Patched netlist against revision B's RTL (eqcheck) | equivalent | equivalent |
-| Against revision A (eqcheck, register by register) | refused | refused |
-| Setup at SS in the ECO's own timing | +10.1 ps (engines +10.1, +17.4, +18.0) | +7.7 ps (engines +15.4, +7.7, +8.6, +39.5) |
-| Hold at FF in the ECO's own timing | +11.1 ps | +11.5 ps |
-
-Releases 1.0 and 1.1 rebuild and sign off from their own commits: clone the
-release commit (aa34533 or cb40620) and run `make signoff` or `make
-signoff-slice4` there; their records are runs/release_1_0.rst and
-runs/release_1_1.rst.
-
-The spares hold no flip-flop, so a change that needs state cannot be made on
-metal alone on these bases.
-
-## Release 1.2
-
-Release 1.2 is revision B of both slices: `sfq_slice` at commit ceba4ee and
-`sfq_slice4` at commit ed88728, each the released layout of revision A with
-the patch above; later commits add records and documents only. `make signoff`
-and `make signoff-slice4` rebuild each from committed files (revision A's
-base, the patch and its route) and end in the sign-off command on revision B
-with the release bars. Run from a clean clone with an empty home at its
-release commit, each gave **SIGNOFF PASS** (runs/release_1_2.rst, which also
-gives the four-engine slice's earlier run at e17237a, which failed on setup). The hand-off sets are
-`build/eco_b/views` and `build/sfq_slice4/eco_b/views` (`make views`); the
-integration notes say which views differ from releases 1.0 and 1.1.
-
-| Sign-off command, release bars, clean clone | `sfq_slice` | `sfq_slice4` |
-|---|---|---|
-| Verdict | **SIGNOFF PASS**, 29 checks passed, record 29 of 29 | **SIGNOFF PASS**, 30 checks passed, record 85 of 85 |
-| Setup at SS, function mode | +28.7 ps (release 1.0: +30.6 ps) | +15.7 ps (release 1.1: +30.5 ps) |
-| Hold at SS, TT and FF | +33.3, +18.3, +10.3 ps | +34.3, +20.1, +11.6 ps |
-| Shift mode setup at SS | +7.60 ns | +7.55 ns |
-| Core clock latency and skew at SS | 258.3 ps, 36.0 ps | 274.8 ps, 46.0 ps |
-| Power at TT, IR drop (estimates) | 90.08 mW, 2.69% (18.8 mV) | 119.64 mW, 1.28% (9.0 mV) |
-| Bench, gate-level simulation, mutants | 16 of 16, 24 of 24, 93.3% (control 100%) | 16 of 16, 24 of 24, 96.7% (control 95.0%) |
-| Frozen against the released layout | 10 of 10, 29 nets rerouted | 10 of 10, 79 nets rerouted |
-
-The three-engine slice's worst setup path runs through engine 1's new join
-(`event_length[1]`, through the zero test and the OA211, to `cur[1]`). The
-four-engine slice's is `event_length[4]` to `tag_increment[13]` in engine 2:
-a path of release 1.1 that the rebuilt term's tap on that register slowed by
-the load of its new wire. Each slice's `runs/signoff.csv` rows for the figures
-that moved (setup slack, synthesized cells, wire length, power) were renewed
-from main's build by `signoff run signoff/<slice>_b.toml --only
-slack,size,routing,power --record` (the three-engine slice's at ceba4ee, the
-four-engine slice's at 435c580, the same layout as ed88728); the release runs'
-record checks compared against the rows of releases 1.0 and 1.1, and every
-figure lay within its tolerance.
-
-Closed: every check of the sign-off command on revision B of both slices, in
-function and shift mode at SS, TT and FF, with every goal, the outline goal
-and the frozen check; equivalence of each patched netlist with revision B's
-RTL and its refusal against revision A's; the project's held-wire, flow,
-X-propagation and view checks on the patched layouts.
-
-Open or resting on estimates:
-
-- The SRAMs have typical views only, so paths through them, the power and the
-  IR drop are estimates, and their GDS cells are empty.
-- DRC ran on a sample of windows (56 of 280 and 74 of 368). LVS traced metal
-  and vias and extracted no device.
-- The rtl check rests 72 of 49,800 and 96 of 66,071 compare points on random
-  cycles; the crossing search ran in function mode only.
-- Mutants: the four-engine slice's survivors are release 1.1's (mutants 9
-  and 91, verification document, section Four-engine mutants); the
-  three-engine slice's two are listed by the command.
-- The patch computation chose its joins by its own delay estimate; the figures
-  above are measured on the routed layouts.
-
-Known weaknesses: the four-engine slice's setup margin is +15.7 ps, half of
-release 1.1's, and its worst path is a register path slowed by a tap of the
-rebuilt term; the spares on engine 2 reach into the channel between two macros
-over 35 um of wire.
+- Release 1.0, `sfq_slice` revision A: commit aa34533, layout of aaff129
+  (runs/release_1_0.rst, runs/closure.rst).
+- Release 1.1, `sfq_slice4` revision A: commit cb40620, layout of 17fff69
+  (runs/release_1_1.rst, runs/derivative_layout.rst).
+- Release 1.2, revision B of both, a metal-only patch of those layouts on
+  their spare gates: `sfq_slice` from ceba4ee and `sfq_slice4` from ed88728
+  (runs/release_1_2.rst, runs/eco_revision_b.rst). The patch is
+  `eco/revision_b.patch`. Its lane, `eco/revision_b.mk` and `eco/eco_layout.mk`
+  with the scripts `flow/eco_timing.tcl`, `flow/eco_patch.py`,
+  `flow/eco_netlist.py`, `flow/eco_apply.tcl`, `flow/eco_route.tcl`,
+  `flow/eco_finish.tcl` and `flow/check_held_wires.py`, and its small cases in
+  `tests/cases/eco_small`, run at commit eae9004, where `make eco-final` and
+  `make check-eco-patch-cases` build them; the build of later commits does not
+  read them.
 
 ## Building
 
 `make ci` is the test command; `.ci/run` installs what it needs and calls it.
-It runs both slices side by side, four recipes at a time (`CI_JOBS`), and on
-each the revision B lane after the released layout. A dry run of commit 12f44cd
-from a clean clone with an empty home passed in 44 minutes (2,643 s), with a
-sign-off slack run beside it for part of the time; its patches and ECO DEFs
-were identical to those built on main (runs/runs.csv). Before revision B, a
-dry run of 41dfa76 alone on the machine passed in 24 minutes. A dry run of
-commit 2f17c4f, with the later join, the rebuilt terms and the patch
-computation's small cases, passed from a clean clone with an empty home alone
-on the machine in 36 minutes (2,156 s); its patches and ECO DEFs of both slices
-were identical to main's.
+It runs both slices side by side, four recipes at a time (`CI_JOBS`): for each,
+the sign-off command's source checks and bench (with mutants and coverage on
+the three-engine slice), the layout at full size through GDS and its early
+sign-off, the project's own checks with their failing cases, the hand-off
+views, and equivalence of the routed netlist with the RTL. Dry runs from a
+clean clone with an empty home, beside the four-engine slice's release run,
+passed at commit 3e42689 in 18 minutes (1,074 s) and at 1feef74, with the
+bench's hold rounds and neighbour marks, in 17 minutes (1,004 s)
+(runs/runs.csv).
 
 | Target | What it does |
 |---|---|
@@ -351,10 +244,8 @@ were identical to main's.
 | `make cts`, `make route`, `make eco`, `make finish` | clock tree, routing, the post-route ECO, fill, GDS |
 | `make bench` | the testbench runs in the simulator |
 | `make model` | the Murphi ordering models (outside CI) |
-| `make views` | revision B's hand-off views of both slices in `build/eco_b/views` and `build/sfq_slice4/eco_b/views` (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC for both modes); `make slice-views` writes revision A's; see `doc/integration.rst` |
-| `make eco-final` | revision B's patch, its route with every other wire held, fill and GDS, in `build/eco_b` |
-| `make check-eco-patch-cases` | the patch computation on a small case (`tests/cases/eco_small`): the later join, the refusal of two wrong patches, the term rebuilt from the registers when the zero test is late, and the refusal of that patch with a bit left out |
-| `make signoff` | the whole flow from a clean build, revision B's ECO, the project's own checks, the views, equivalence and the sign-off command on revision B with the release bars |
+| `make views` | the hand-off views of both slices in `build/views` and `build/sfq_slice4/views` (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC for both modes); see `doc/integration.rst` |
+| `make signoff` | the whole flow from a clean build, the project's own checks, the views, equivalence and the sign-off command with the release bars |
 | `make signoff-record` | the same, with the sign-off command renewing `runs/signoff.csv` instead of the release bars |
 | `make picture`, `make floorplan-picture` | the layout picture and the specification's floorplan figure |
 | `make report-taps` | lists the core paths under 50 ps of setup slack at SS whose ends hang from different clock taps |
@@ -365,7 +256,9 @@ were identical to main's.
 
 ## Tools
 
-Sign-off is the installed `signoff` command, configured in `signoff/`. The
+Sign-off is the installed `signoff` command, configured in `signoff/`, which
+also holds the locked limits of a 1.25 GHz speed grade of the slice
+(`sfq_slice_1250.limits.toml`); no configuration reads them yet. The
 synthesis, placement and routing, simulation and equivalence tools, their
 versions and the step each runs are listed in `tools/README.rst`. OpenROAD,
 KLayout, Verilator, Yosys and Rumur (for `make model`) are used too.
