@@ -502,6 +502,15 @@ leaves it where the reset put it. No sequence at the ports can show it. That
 survivor led to the slot rounds below, which test the reservations themselves;
 they do not kill it.
 
+The release run of revision C (commit 3e42689) caught 27 of 30 and 19 of 20.
+Besides 9 and 91 it left two mutants of its own draw, for which no test has
+been written yet, so both are open. Mutant 5 holds engine 2's
+``group_below_q[7]`` at 0 in the bitmap's search. Mutant 26 holds
+``!core_access`` at 1 in the AHB slave's ``HRDATA`` register, which puts a
+fabric register's value on ``HRDATA`` during a core access's wait states; the
+value at the end of the data phase is still the core's, so a test would have
+to check ``HRDATA`` while ``HREADYOUT`` is low, which AHB-Lite leaves open.
+
 Fixed decision slots
 --------------------
 
