@@ -194,7 +194,7 @@ Latency and rate
      - From the edge of the credit transfer to the edge of its decision
        transfer, with ``dec_ready`` high, for a credit to an engine that has a
        searchable queue and each of whose earlier credits has had its decision
-       transferred or found a searchable queue at its own edge
+       transferred or is itself under this limit
    * - Enqueue to searchable
      - 8 cycles
      - From the edge of the enqueue transfer to the first edge at which a
@@ -226,6 +226,16 @@ of other engines (4 at three engines, 5 at four): the round robin's turns and
 the two decisions that the output register and the spare register can already
 hold. A credit sent after ``dec_ready`` has risen is due later than those four
 cycles, so its reserved turn holds.
+
+A credit queued behind a decision that the shaper held, or behind a credit
+that is itself queued so, is outside the credit-to-decision limit, even when
+``dec_ready`` is high from its edge on. Each engine's decisions leave in the
+order in which it chose them, so the held decisions take the engine's turns,
+its reserved ones too, before the credit's own decision. The link gives one
+turn a cycle, and four engines credited at the contract's full rate ask for
+one decision a cycle between them, so at four engines such a backlog lasts as
+long as that crediting goes on. At three engines one turn in four is free, and
+the backlog drains through those turns.
 
 A held credit's decision follows within 6 cycles of the first edge at which a
 credit could have selected the queue, plus its wait for a turn. With

@@ -102,9 +102,12 @@ taken from the links' readies.
 The latency figures are measured at the ports. A credit counts for credit to
 decision when dec_ready was high throughout, the contract was kept, and its
 engine had more queues filed at least 8 cycles earlier than earlier credits
-still unanswered. Every other credit is held, and its decision must come
-within 6 + 3 cycles of the later of its handshake and 8 cycles after the
-enqueue of the queue it names, or 7 cycles after its engine's previous
+still unanswered. That rule is stricter than the interface's definition, which
+leaves out a credit queued behind a decision that the shaper held: the bench
+judges such a credit against 6 cycles too, as long as its engine had the
+queues, and every run meets it. Every other credit is held, and its decision
+must come within 6 + 3 cycles of the later of its handshake and 8 cycles after
+the enqueue of the queue it names, or 7 cycles after its engine's previous
 decision. At the end of each run every credit must have its decision.
 
 Port rules

@@ -198,9 +198,10 @@ link-array entries, and +9.8 ps on the derivative, on an input of a queue-state
 bank (an estimate, since the SRAM has a typical view only). For four cycles
 after the shaper holds a decision, a fresh credit can lose its reserved turn to
 the round robin; the bench's hold rounds allow such a credit up to `ENGINES` +
-5 cycles. Credits sent once `dec_ready` has risen keep 5 cycles. There are no
-spare flip- flops, and the ECO stage has run only hold and resize repairs on
-the routed database.
+5 cycles. A credit queued behind decisions that the shaper held waits for them,
+and is outside the credit-to-decision limit (interface document, Latency and
+rate). There are no spare flip-flops, and the ECO stage has run only hold and
+resize repairs on the routed database.
 
 ## Earlier releases
 
