@@ -243,7 +243,10 @@ and both resets active low. Each run ends with ``BENCH PASS`` or
        the turn. Serving them takes V into epoch 3, and a driver takes it to
        the first bucket of the next turn. Each queue then comes back as
        ``new`` with a tag two epochs old and two buckets ahead, where it must
-       start, and the first queue's finish tag is read.
+       start, and the first queue's finish tag is read. Last, after another
+       core reset, the wrap_search test (section Four-engine mutants) makes
+       every group the first non-empty one below and above the current
+       bucket's group on every engine.
      - M1, the models' cases, the epoch rule, links and duplicates for every
        queue
    * - ``+test=resets +seed=1``, ``+seed=2``, each with
@@ -506,13 +509,47 @@ survivor led to the slot rounds below, which test the reservations themselves;
 they do not kill it.
 
 The release run of revision C (commit 3e42689) caught 27 of 30 and 19 of 20.
-Besides 9 and 91 it left two mutants of its own draw, for which no test has
-been written yet, so both are open. Mutant 5 holds engine 2's
-``group_below_q[7]`` at 0 in the bitmap's search. Mutant 26 holds
-``!core_access`` at 1 in the AHB slave's ``HRDATA`` register, which puts a
-fabric register's value on ``HRDATA`` during a core access's wait states; the
-value at the end of the data phase is still the core's, so a test would have
-to check ``HRDATA`` while ``HREADYOUT`` is low, which AHB-Lite leaves open.
+Besides 9 and 91 it left two mutants of its own draw, 5 and 26. Mutant 5
+holds engine 2's ``group_below_q[7]`` at 0 in the bitmap's search. A bucket
+in group 7 is then passed over when the search wraps round from a later
+group, and no run made an engine wrap round to a group that was the first
+non-empty one below the current bucket's group.
+
+The models run now ends with the wrap_search test (``+test=wrap_search``
+runs it alone). From a fresh core at g = 0, where a bucket is one unit of V,
+each engine takes every group from 0 to 30 in turn as the first non-empty
+group below the current bucket's group. A later group below the current one
+and the lower half of the current group are filled too, because a skipped
+group must give a wrong order and not only a missing decision. Each group
+from 1 to 31 then becomes the first non-empty group above the current one,
+with a later group, a group below and the lower half filled as well. A
+driver queue takes V to the chosen bucket, and each queue of the trial files
+there as ``new`` with a length equal to its bucket's distance, is served, and
+requeues with length 1 into that bucket. The reference model scores the
+decisions, the bench checks that they come in circular order, and
+``VIRTUAL_TIME`` is read after each of the 62 trials. The current group and
+the lanes differ from engine to engine. Bit 31 of ``group_below_q`` and bit 0
+of ``group_above_q`` are constant 0 in the design, and no trial aims at them.
+The test takes the models run from 58 us to 67 us of simulated time at three
+engines and from 69 us to 78 us at four.
+
+With mutant 5 applied by hand to a copy of the RTL, the four-engine models
+run failed at the trial for group 7 (``engine 2: decision names queue 29,
+reference allows: 28``), where the old bench had passed it. On the
+three-engine slice ``group_below_q[20]`` and ``group_above_q[29]`` of engine
+0 failed the run on the reference model's check, and ``group_above_q[22]`` of
+engine 2 on the design's own assertion of a move without a candidate, when
+the driver's bucket sat alone in group 22. The old bench passed all three in
+the models run.
+
+Mutant 26 holds ``!core_access`` at 1 in the AHB slave's ``HRDATA`` register,
+which puts a fabric register's value on ``HRDATA`` in the first wait state of
+a core access. The value at the end of the data phase is still the core's.
+AHB-Lite gives ``HRDATA`` no meaning while ``HREADYOUT`` is low, and the
+interface document adds none, so no master can see the mutant and it stands
+without a test. The check run of the four-engine draw after the wrap_search
+test (``signoff --only mutants``) caught 28 of 30 and 19 of 20, with 9, 26
+and 91 left.
 
 Fixed decision slots
 --------------------
