@@ -26,7 +26,7 @@ comma          := ,
 
 VERILATOR_BIN  := $(SIM_DIR)/verilator/V$(BENCH_TOP)
 
-.PHONY: bench bench-build bench-run bench-cases bench-four-state xcheck
+.PHONY: bench bench-build bench-run bench-cases bench-sweep bench-four-state xcheck
 
 bench: bench-run
 
@@ -64,6 +64,25 @@ bench-cases: $(VERILATOR_BIN)
 	  if [ $$code -ne 0 ] && grep -q 'CHECK FAILED.*enqueue link' $(SIM_DIR)/cases/link_throttle.log; \
 	  then echo "bench-cases: pass (the throttled link was caught)"; \
 	  else echo "bench-cases: FAIL, the throttled link was not caught"; exit 1; fi
+
+# The dec_ready pattern sweep, outside the sign-off list: its 924 cases in two
+# halves side by side, each of which must end in BENCH PASS with nothing failed.
+SWEEP_HALVES := 0,461 462,923
+
+bench-sweep: $(VERILATOR_BIN)
+	@mkdir -p $(SIM_DIR)/sweep
+	@for half in $(SWEEP_HALVES); do \
+	  first=$${half%,*}; last=$${half#*,}; \
+	  $(VERILATOR_BIN) +test=share_sweep +case_first=$$first +case_last=$$last +period_ns=$(SIM_PERIOD) \
+	    > $(SIM_DIR)/sweep/cases_$$first.log 2>&1 & \
+	done; wait; status=0; \
+	for half in $(SWEEP_HALVES); do \
+	  log=$(SIM_DIR)/sweep/cases_$${half%,*}.log; \
+	  last=$$(grep -v '^- ' $$log | tail -1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|CHECK FAILED\|%Error' $$log; \
+	  then verdict=pass; else verdict=FAIL; status=1; fi; \
+	  printf 'share_sweep cases %-10s %s (%s share cases)\n' "$$half" $$verdict "$$(grep -c 'share case' $$log)"; \
+	done; exit $$status
 
 # One run: make bench-one RUN=test=ahb
 bench-one: $(VERILATOR_BIN)
