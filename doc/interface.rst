@@ -235,7 +235,11 @@ its reserved ones too, before the credit's own decision. The link gives one
 turn a cycle, and four engines credited at the contract's full rate ask for
 one decision a cycle between them, so at four engines such a backlog lasts as
 long as that crediting goes on. At three engines one turn in four is free, and
-the backlog drains through those turns.
+the backlog drains through those turns. Note that the definition also leaves
+out the credits that follow at the full rate once the backlog has drained,
+because each is sent before the previous one is answered. The limit covers
+an engine's credits again from the first one sent after all its earlier
+credits have had their decisions.
 
 A held credit's decision follows within 6 cycles of the first edge at which a
 credit could have selected the queue, plus its wait for a turn. With

@@ -19,7 +19,8 @@ The recipes are in ``tools/`` (see its README): ``make bench`` builds the bench
 in Verilator and runs every run below, ``make bench-four-state`` runs the same list
 in the four-state simulator, and ``make xcheck`` is the four-state reset check.
 ``make bench-one RUN=test=ahb`` runs one entry, with the plusargs separated by
-commas.
+commas. At commit 9d97905 all twelve runs passed in the four-state simulator
+on both builds, and so did ``make xcheck`` with its failing case.
 
 The reference model
 -------------------
@@ -100,15 +101,15 @@ registers while the core is in reset or sweeping (ERROR), with the sweep's end
 taken from the links' readies.
 
 The latency figures are measured at the ports. A credit counts for credit to
-decision when dec_ready was high throughout, the contract was kept, and its
-engine had more queues filed at least 8 cycles earlier than earlier credits
-still unanswered. That rule is stricter than the interface's definition, which
-leaves out a credit queued behind a decision that the shaper held: the bench
-judges such a credit against 6 cycles too, as long as its engine had the
-queues, and every run meets it. Every other credit is held, and its decision
-must come within 6 + 3 cycles of the later of its handshake and 8 cycles after
-the enqueue of the queue it names, or 7 cycles after its engine's previous
-decision. At the end of each run every credit must have its decision.
+decision when dec_ready was high from its edge to its decision's, the contract
+was kept, its engine had more queues filed at least 8 cycles earlier than
+earlier credits still unanswered, and its engine's previous credit, if still
+unanswered at its edge, counted too. The last condition is the interface's,
+which leaves out a credit queued behind a decision that the shaper held. Every
+other credit is held, and its decision must come within 6 + 3 cycles of the
+later of its handshake and 8 cycles after the enqueue of the queue it names, or
+7 cycles after its engine's previous decision. At the end of each run every
+credit must have its decision.
 
 Port rules
 ----------
@@ -365,6 +366,8 @@ Plusargs
      - Score against one offset set instead of the window
    * - ``+skip_reset``
      - Apply no reset (the X check's bad input)
+   * - ``+case_first=N``, ``+case_last=N``
+     - The share_sweep cases to run (0 to 923 by default)
 
 Mutants
 -------
@@ -883,6 +886,59 @@ only on the last check:
 
 The hold rounds take the errors run from 11 us to 24 us of simulated time at
 three engines and from 15 us to 39 us at four.
+
+Pattern sweep
+-------------
+
+The decision_share run keeps to the patterns that starved an engine on
+revision B. ``make bench-sweep`` runs the share_sweep test, which is too long
+for the sign-off list: share_case without its fresh-credit part, for every
+dec_ready pattern of period 3, 4, 5, 6 and 8 that is open on at least half its
+edges but not on all (231 patterns), at each of four credit phases. That makes
+924 cases of 600 cycles each, run as two halves side by side. Each case must
+give every engine at least a third of an even share of the decisions, let at
+most 2 x ``ENGINES`` + 5 decisions of other engines leave between two of one
+engine's own, answer every credit once the pattern ends, and answer every
+counted credit within 6 cycles.
+
+Under the bench's previous counting rule, which counted a credit whatever the
+credits ahead of it were, the sweep failed on both builds: 157 checks at three
+engines and 268 at four, each a credit sent as a pattern ended and answered
+after up to 80 and 107 cycles, behind the decisions that the pattern had held.
+The interface leaves such credits out of the limit, and with the rule above
+the sweep passes. The table gives the run of commit 9d97905. A case's share is
+the fewest decisions of one engine divided by an even share of the case's
+decisions, and the patterns are split by whether they hold a decision at least
+once in every five cycles, the condition of the interface's bound.
+
+.. list-table:: share_sweep, commit 9d97905
+   :header-rows: 1
+
+   * - Engines
+     - Result
+     - Lowest share, holds every 5 cycles (772 cases)
+     - Lowest share, 5 or more open cycles in a row (152 cases)
+     - Most decisions of others between two of one's own
+     - Wall time of the halves
+   * - 3
+     - 924 cases pass
+     - 0.74
+     - 0.60
+     - 4
+     - 232 s, 199 s
+   * - 4
+     - 924 cases pass
+     - 0.74
+     - 0.49
+     - 9
+     - 377 s, 333 s
+
+The link is not shared evenly under every pattern. With dec_ready open on
+four edges and closed on four (period 8) at three engines, engine 0 got 148
+decisions in the case and engines 1 and 2 got 75 and 73. Below 0.9 of an even
+share were 98 of the 924 cases at three engines and 248 at four. The
+interface bounds the decisions of other engines that leave ahead of an
+engine's waiting one, not the shares, and no case came near the bench's third.
 
 Requeues long after their decisions
 -----------------------------------

@@ -171,25 +171,27 @@ Open or resting on estimates:
   mode only.
 - Mutants: the slice's release run left mutants 19 and 20. Tests added after
   the release commit (commit 1feef74) catch mutant 19 (a five-cycle
-  congestion window); mutant 20 sets queue 240's previous-epoch mark beside its
-  current one, which no sequence at the ports can show (verification
+  congestion window); mutant 20 sets queue 240's previous-epoch mark beside
+  its current one, which no sequence at the ports can show (verification
   document, section Mutants). The derivative's release run caught 27 of 30
-  and 19 of 20 and left mutants 5 (engine 2's `group_below_q[7]` stuck at 0
-  in the bitmap), 9 (`outstanding` stuck at 0 in the crossing), 26
-  (`!core_access` stuck at 1 in the AHB slave's `HRDATA` register, which
-  puts the fabric value on `HRDATA` in a core access's wait states) and 91
-  (the reset inverted in a reservation register). Mutants 9 and 91 are
-  release 1.1's (verification document, section Four-engine mutants); no
-  test was written for 5 and 26 in this release.
+  and 19 of 20 and left mutants 5, 9, 26 and 91. The wrap_search test, added
+  after the release (commit dd48882), catches mutant 5 (engine 2's
+  `group_below_q[7]` stuck at 0 in the bitmap): the derivative's mutant check
+  then caught 28 of 30 and 19 of 20. Mutant 26 (`!core_access` stuck at 1 in
+  the AHB slave's `HRDATA` register) changes `HRDATA` only in a wait state,
+  which AHB-Lite gives no meaning, and 9 and 91 are release 1.1's, which no
+  sequence at the ports can show (verification document, section Four-engine
+  mutants).
 - After both resets, or a core reset, a core register access in the first
   fabric cycles ends in ERROR while the core sweeps its memories, as the
   register map gives; an `INV_WEIGHT` write there does not land. After a
   fabric reset alone it lands.
-- The bench runs the starving `dec_ready` patterns that were found and a
-  four-engine pattern at every credit phase. A sweep of the 231 periodic
-  patterns of period 3 to 6 and 8 open on at least half their edges, at each
-  of four credit phases, ran 99 of those 924 cases at three engines and 90 at
-  four, in a scratch copy of the bench, before its time-out.
+- The sign-off bench runs the starving `dec_ready` patterns that were found
+  and a four-engine pattern at every credit phase. `make bench-sweep` runs all
+  231 periodic patterns of period 3 to 6 and 8 open on at least half their
+  edges, at each of four credit phases (924 cases), outside the sign-off
+  list; at commit 9d97905 every case passed on both slices (verification
+  document, section Pattern sweep).
 - The models carry no on-chip variation derate, and there is no shift-mode
   model.
 
@@ -200,8 +202,14 @@ after the shaper holds a decision, a fresh credit can lose its reserved turn to
 the round robin; the bench's hold rounds allow such a credit up to `ENGINES` +
 5 cycles. A credit queued behind decisions that the shaper held waits for them,
 and is outside the credit-to-decision limit (interface document, Latency and
-rate). There are no spare flip-flops, and the ECO stage has run only hold and
-resize repairs on the routed database.
+rate). Under periodic `dec_ready` patterns the link is not always shared
+evenly: in the pattern sweep the fewest decisions of one engine came to 0.74
+of an even share where the pattern holds a decision at least once in every
+five cycles, on both slices, and to 0.60 (slice) and 0.49 (derivative) where
+it stays open five cycles or more; the interface bounds the decisions that
+leave ahead of an engine's waiting one, not the shares. There are no spare
+flip-flops, and the ECO stage has run only hold and resize repairs on the
+routed database.
 
 ## Earlier releases
 
@@ -251,6 +259,7 @@ bench's hold rounds and neighbour marks, in 17 minutes (1,004 s)
 | `make picture`, `make floorplan-picture` | the layout picture and the specification's floorplan figure |
 | `make report-taps` | lists the core paths under 50 ps of setup slack at SS whose ends hang from different clock taps |
 | `make bench-cases` | the workload with a throttled enqueue link, which the bench's link check must fail |
+| `make bench-sweep` | the 924 cases of the `dec_ready` pattern sweep, outside CI and sign-off (about 6 minutes on the derivative) |
 | any target with `-slice4` appended | the same for the four-engine derivative in `build/sfq_slice4`, such as `make signoff-slice4` |
 
 `build/` should be a link to a scratch folder; nothing under it is committed.
