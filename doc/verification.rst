@@ -933,12 +933,17 @@ once in every five cycles, the condition of the interface's bound.
      - 9
      - 377 s, 333 s
 
-The link is not shared evenly under every pattern. With dec_ready open on
-four edges and closed on four (period 8) at three engines, engine 0 got 148
-decisions in the case and engines 1 and 2 got 75 and 73. Below 0.9 of an even
-share were 98 of the 924 cases at three engines and 248 at four. The
-interface bounds the decisions of other engines that leave ahead of an
-engine's waiting one, not the shares, and no case came near the bench's third.
+The link is not shared evenly under every pattern. With dec_ready open on four
+edges and closed on four (period 8) at three engines, engine 0 got 148
+decisions in the case and engines 1 and 2 got 75 and 73. The merge's rules
+account for it. Four merges fall in each period: three in the open cycles,
+which come within four cycles of a hold and go round robin, and one in the
+first closed cycle, into the spare register. That one is a reserved turn, and
+with credits at the contract's rate it always belongs to the same engine, which
+thus gets two decisions every eight cycles and the others one. Below 0.9 of an
+even share were 98 of the 924 cases at three engines and 248 at four. The
+interface bounds the decisions of other engines that leave ahead of an engine's
+waiting one, not the shares, and no case came near the bench's third.
 
 Requeues long after their decisions
 -----------------------------------

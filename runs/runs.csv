@@ -56,17 +56,23 @@ eco_b_later_slice,ceba4ee,7_final,10.1,0,11.1,,0,,,revision B ECO of sfq_slice w
 eco_b_later_slice4_first,uncommitted,7_final,-53.1,-238.0,11.5,,0,,,trial of the patch script before ceba4ee: revision B ECO of sfq_slice4 with the later join and the spare cluster by a centre that left out resizer cells; engines -25.9 +8.4 -53.1 +66.9
 eco_b_pair_slice4,uncommitted,7_final,-54.2,-231.2,11.5,,0,,,trial of the patch script before ceba4ee: revision B ECO of sfq_slice4 with the zero test's two halves inverted on an OA331 on engines 0 2 3; engines 0 -4.7 and 3 +0.4; form dropped
 eco_b_product_slice4,uncommitted,7_final,-141.2,-5058.4,11.5,,0,,,trial of the patch script before ceba4ee: revision B ECO of sfq_slice4 with products on spare gates wired as ANDs then an OA211 (engine 0 two inverted halves; engine 2 the 14 length registers -92.9); form dropped
-eco_b_later_slice4,ceba4ee,7_final,-81.6,-895.6,11.5,,0,,,revision B ECO of sfq_slice4 kept: later join, cluster nearest the chain net; engines -25.9 +8.4 -81.6 +40.1; 9 spares; 33 nets routed
+eco_b_later_slice4,ceba4ee,7_final,-81.6,-895.6,11.5,,0,,,"revision B ECO of sfq_slice4 kept: later join, cluster nearest the chain net; engines -25.9 +8.4 -81.6 +40.1; 9 spares; 33 nets routed"
 release_1_2_sfq_slice,ceba4ee,signoff,28.7,,10.3,,0,12163.6,75995,make signoff from a clean clone with an empty home and the release bars: SIGNOFF PASS 29 checks; lock n/a in that run (no locked limits beside the clone) and passed alone after; first attempt stopped on a full disk
 release_1_2_sfq_slice4,e17237a,signoff,-66.6,-432.1,11.6,,0,,,signoff run --release from a clean clone after its make prerequisites: SIGNOFF FAIL 28 passed; slack (setup open and listed; 23 of 45692 endpoints) and record (setup figure) failed
 eco_b_rebuild_driver_slice4,uncommitted,7_final,-23.6,-47.2,11.5,,0,,,trial of the patch script before 435c580: revision B ECO of sfq_slice4 with the zero test rebuilt from the length registers on engines 0 and 2 and the final gate at the chain net's driver (engine 2 joined at _052371_ by the dispatcher); engines +12.8 +7.7 -23.6 +39.5
 eco_b_rebuild_slice4,435c580,7_final,7.7,0.0,11.5,,0,,,revision B ECO of sfq_slice4 kept: zero test rebuilt from the length registers on engines 0 and 2 with the final gate at the chain net's sinks; engines +15.4 +7.7 +8.6 +39.5; 21 spares; 79 nets routed; frozen 10 of 10 on main
 ci_release_1_2,2f17c4f,ci,,,,,,,,.ci/run from a clean clone with an empty home alone on the machine with the rebuilt terms: passed in 2156 s; patch.txt and 7_final.def of both slices identical to main's build (7_final.def MD5 5014249a and 65d813ed)
-layout_c_first_slice,5db52c2,6_final,32.6,0,10.2,,0,,77777,revision C first layout (RTL 3572307) from a clean build at 10.8 um M8/M9 pitch: flow +20.4/+11.1 ps; signoff --only slack,power,ir: power 86.59 mW at SS; drop 1.38% VSS; merge later replaced
+layout_c_first_slice,5db52c2,6_final,32.6,0,10.2,,0,,77777,"revision C first layout (RTL 3572307) from a clean build at 10.8 um M8/M9 pitch: flow +20.4/+11.1 ps; signoff --only slack,power,ir: power 86.59 mW at SS; drop 1.38% VSS; merge later replaced"
 layout_c_first_slice4,5db52c2,6_final,35.3,0,10.7,,0,,99047,revision C first layout of sfq_slice4 (RTL 3572307): flow +29.2/+11.3 ps; power 115.67 mW at SS; drop 1.58% VSS
-layout_c_slice,83bd1bf,6_final,32.5,0,10.3,,0,12477.3,79418,revision C layout as released: flow +26.6/+11.1 ps after the ECO (4 hold buffers); signoff --only slack,power,ir,clocks: 87.37 mW at SS; drop 1.38% VSS 1.36% VDD; 6_final.def MD5 1d5affc8
+layout_c_slice,83bd1bf,6_final,32.5,0,10.3,,0,12477.3,79418,"revision C layout as released: flow +26.6/+11.1 ps after the ECO (4 hold buffers); signoff --only slack,power,ir,clocks: 87.37 mW at SS; drop 1.38% VSS 1.36% VDD; 6_final.def MD5 1d5affc8"
 layout_c_slice4,83bd1bf,6_final,29.8,0,9.8,,0,,99000,revision C layout of sfq_slice4 as released: flow +22.0/+11.4 ps after the ECO (2 hold buffers and 1 resize); signoff --only: 115.75 mW at SS; drop 1.58% VSS 1.48% VDD; 6_final.def MD5 5b6d7658
 release_1_3_sfq_slice,efc1a91,signoff,32.5,,10.3,,0,12477.3,79418,make signoff from a clean clone with an empty home and the release bars: SIGNOFF PASS 29 checks; record 38 of 38; mutants 93.3% (survivors 19 and 20) and 100%; 2816 s
 ci_release_1_3,3e42689,ci,,,,,,,,.ci/run from a clean clone with an empty home beside the sfq_slice4 release run: passed in 1074 s
-ci_release_1_3_tests,1feef74,ci,,,,,,,,.ci/run from a clean clone with an empty home beside the sfq_slice4 release run, with the bench's hold rounds and neighbour marks: passed in 1004 s
+ci_release_1_3_tests,1feef74,ci,,,,,,,,".ci/run from a clean clone with an empty home beside the sfq_slice4 release run, with the bench's hold rounds and neighbour marks: passed in 1004 s"
 release_1_3_sfq_slice4,3e42689,signoff,29.8,,9.8,,0,16050.9,99254,make signoff-slice4 from a clean clone with an empty home and the release bars: SIGNOFF PASS 29 checks; record 94 of 94; mutants 90.0% (survivors 5 9 26) and 95.0% (91); 5003 s
+mutants_slice4_wrap_search,dd48882,signoff-mutants,,,,,,,,signoff --only mutants on sfq_slice4 with the wrap_search test in the models run: 28 of 30 (survivors 9 and 26) and 19 of 20 (91); mutant 5 caught in test=models; 809 s
+mutants_slice4_counting,7152339,signoff-mutants,,,,,,,,signoff --only mutants on sfq_slice4 with the bench's counting rule of the interface's definition: 28 of 30 and 19 of 20; survivors 9 26 91; 791 s
+bench_sweep,9d97905,bench,,,,,,,,make bench-sweep on both slices: 924 of 924 cases pass; lowest share of decisions 0.74 (holds every 5 cycles) and 0.60 (open 5 or more) at three engines and 0.74 and 0.49 at four; halves 232+199 s and 377+333 s; under the previous counting rule 157 and 268 checks failed
+signoff_61b4b44_sfq_slice,61b4b44,signoff,32.5,,10.3,,0,12477.3,79418,make signoff from a clean clone with an empty home and the release bars after the bench changes: SIGNOFF PASS 29 checks; record 38 of 38; mutants 96.7% (survivor 20) and 100%; 6_final.def MD5 1d5affc8 as released; 2774 s
+ci_61b4b44,61b4b44,ci,,,,,,,,.ci/run from a clean clone with an empty home beside the sfq_slice4 sign-off run: passed in 1015 s
+signoff_61b4b44_sfq_slice4,61b4b44,signoff,29.8,,9.8,,0,16050.9,99254,make signoff-slice4 from a clean clone with an empty home and the release bars after the bench changes: SIGNOFF PASS 29 checks; record 94 of 94; mutants 93.3% (survivors 9 and 26) and 95.0% (91); 6_final.def MD5 5b6d7658 as released; 5398 s
