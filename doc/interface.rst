@@ -243,9 +243,18 @@ credits have had their decisions.
 
 A held credit's decision follows within 6 cycles of the first edge at which a
 credit could have selected the queue, plus its wait for a turn. With
-``dec_ready`` high that wait is for a turn that no fresh credit reserved, and
-under the contract each engine gets its own reserved turn or a free one in
-every 4 cycles.
+``dec_ready`` high that wait is for a free turn, one that no other engine's
+credit reserved, or for a turn that a fresh credit of its own engine reserved.
+Under the contract the other engines reserve at most ``ENGINES`` - 1 turns in
+any 4 cycles, so at least one turn in every 4 cycles is free or the engine's
+own, and free turns go round robin. While other engines have decisions waiting
+too, from a hold or from held credits of their own, the wait can therefore
+last until the ``ENGINES``-th free turn: up to 15 cycles at four engines
+(4 x ``ENGINES`` - 1), and 6 at three and 2 at two, where more turns are
+free. With enqueue to searchable at most 8 cycles, a held credit is answered
+within 8 + 6 + 15 = 29 cycles of the enqueue that gives its engine a queue at
+four engines, and within 20 at three, with ``dec_ready`` high from that
+enqueue on.
 
 The limits hold while the link contract is kept and ``dec_ready`` is high. When
 the shaper holds ``dec_ready`` low, decisions wait in a buffer of 4 for each
