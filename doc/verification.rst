@@ -106,10 +106,12 @@ was kept, its engine had more queues filed at least 8 cycles earlier than
 earlier credits still unanswered, and its engine's previous credit, if still
 unanswered at its edge, counted too. The last condition is the interface's,
 which leaves out a credit queued behind a decision that the shaper held. Every
-other credit is held, and its decision must come within 6 + 3 cycles of the
-later of its handshake and 8 cycles after the enqueue of the queue it names, or
-7 cycles after its engine's previous decision. At the end of each run every
-credit must have its decision.
+other credit with dec_ready high from its edge on is held, and its decision
+must come by the latest of 6 cycles after its handshake, 8 + 6 + W cycles
+after the enqueue of the queue it names, and 4 + W cycles after its engine's
+previous decision. W is the wait for a merge turn that the interface document
+bounds (section Latency and rate): 15 cycles at four engines, 6 at three. At
+the end of each run every credit must have its decision.
 
 Port rules
 ----------
@@ -280,7 +282,8 @@ and both resets active low. Each run ends with ``BENCH PASS`` or
      - Every engine backlogged and credited in a fixed phase under a
        periodic dec_ready, at each credit phase. Decisions per engine and
        the decisions of other engines between two of an engine's own. Then
-       fresh credits and random traffic with dec_ready high.
+       fresh credits and random traffic with dec_ready high. Last, the
+       held-turn cases (section Held credits after a hold).
      - The decision merge
    * - ``+test=late_and_random +seed=5``, first late_requeue
      - At g = 12, a requeue three epochs after its decision, and one at
@@ -944,6 +947,99 @@ thus gets two decisions every eight cycles and the others one. Below 0.9 of an
 even share were 98 of the 924 cases at three engines and 248 at four. The
 interface bounds the decisions of other engines that leave ahead of an engine's
 waiting one, not the shares, and no case came near the bench's third.
+
+Held credits after a hold
+-------------------------
+
+A credit that reaches an engine with no searchable queue is held, and its
+decision waits for a free turn on the merge, or for a turn that a fresh credit
+of its own engine reserved (the interface document, section Latency and rate).
+After the shaper has held the link, other engines can have decisions waiting
+for free turns as well, and the round robin may serve up to ``ENGINES`` - 1 of
+them first. The held-turn cases, last in the decision_share test, build that
+case. The engines below the last one are backlogged with 32 queues each,
+requeued at once, and credited at the contract's full rate, engine e on the
+edges 4k + (e + 1 + s) mod 4 for a credit phase shift s. The shaper holds the
+link for H edges from an edge 4k. The last engine has no queue. Its one credit
+is sent 20 edges before the hold, or on the edge after dec_ready rises, and
+the enqueue of its queue comes E edges after the rise. Its decision must come
+within 8 + 6 + W cycles of that enqueue, where W is the wait bound of 15
+cycles at four engines and 6 at three. A credit sent after the hold is judged
+by the held bound above as well. Each case must also see the shaper hold a
+decision in the last edge of the hold. The run prints the largest figure as
+``FIGURE held_turn_enqueue_to_decision_cycles`` and the limit as
+``FIGURE held_turn_enqueue_to_decision_limit``.
+
+The six cases, as (H, E, credit, s), are (8, 2, before, 0), where edges 4k to
+4k + 7 are held and the enqueue comes at 4k + 10; (12, 0, before, 0);
+(12, 6, after, 0); (12, 5, after, 3); (4, 2, before, 0); and
+(0, 2, after, 0). They were chosen from a sweep in a scratch copy of the
+bench, not committed, over holds of 0, 4, 8 and 12 edges, E from 0 to 7, the
+credit before or after the hold, and the four shifts: 256 cases on each
+slice. The copy also measured inside the merge the wait from the first cycle
+in which the held credit's decision was waiting to its grant.
+
+.. list-table:: Sweep of held credits after a hold (scratch copy of the bench)
+   :header-rows: 1
+
+   * - Engines
+     - Enqueue to decision, holds of 0 and 4 edges
+     - Enqueue to decision, holds of 8 and 12 edges
+     - Largest wait for a turn
+     - Other engines served by the round robin first
+   * - 3
+     - 14
+     - 14
+     - 2
+     - 0
+   * - 4
+     - 15
+     - 23
+     - 11
+     - 2
+
+No case came to the wait bound: the longest wait, 11 cycles at four engines,
+had two other engines served first, not three.
+
+.. list-table:: Held-turn cases in the cases_share run, cycles from enqueue to decision
+   :header-rows: 1
+
+   * - Engines
+     - (8, 2, before, 0)
+     - (12, 0, before, 0)
+     - (12, 6, after, 0)
+     - (12, 5, after, 3)
+     - (4, 2, before, 0)
+     - (0, 2, after, 0)
+     - Limit
+   * - 3
+     - 14
+     - 14
+     - 14
+     - 14
+     - 14
+     - 14
+     - 20
+   * - 4
+     - 23
+     - 23
+     - 23
+     - 23
+     - 15
+     - 15
+     - 29
+
+With a wait bound of 3 cycles, under which a held credit would be answered
+within 17 cycles of its queue's enqueue, the four-engine cases_share run fails
+the four cases after holds of 8 and 12 edges, and the held bound fails both
+credits sent after the hold:
+
+.. code-block:: text
+
+   CHECK FAILED cases_share: held turn case: engine 3 decision 23 cycles after
+   its queue's enqueue (limit 17) (core edge 26253, time 23863523)
+   CHECK FAILED cases_share: engine 3 held credit of edge 27854 answered at
+   27881, bound 27875 (core edge 27881, time 25343375)
 
 Requeues long after their decisions
 -----------------------------------

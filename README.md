@@ -212,14 +212,18 @@ after the shaper holds a decision, a fresh credit can lose its reserved turn to
 the round robin; the bench's hold rounds allow such a credit up to `ENGINES` +
 5 cycles. A credit queued behind decisions that the shaper held waits for them,
 and is outside the credit-to-decision limit (interface document, Latency and
-rate). Under periodic `dec_ready` patterns the link is not always shared
-evenly: in the pattern sweep the fewest decisions of one engine came to 0.74
-of an even share where the pattern holds a decision at least once in every
-five cycles, on both slices, and to 0.60 (slice) and 0.49 (derivative) where
-it stays open five cycles or more; the interface bounds the decisions that
-leave ahead of an engine's waiting one, not the shares. There are no spare
-flip-flops, and the ECO stage has run only hold and resize repairs on the
-routed database.
+rate). A held credit's decision waits for a free turn on the decision link, and
+after a hold the other engines' waiting decisions can take up to `ENGINES` - 1
+free turns first: at four engines the bench's held-turn cases answer such a
+credit 23 cycles after its queue's enqueue, within the bound of 29
+(verification document, section Held credits after a hold). Under periodic
+`dec_ready` patterns the link is not always shared evenly: in the pattern sweep
+the fewest decisions of one engine came to 0.74 of an even share where the
+pattern holds a decision at least once in every five cycles, on both slices,
+and to 0.60 (slice) and 0.49 (derivative) where it stays open five cycles or
+more; the interface bounds the decisions that leave ahead of an engine's
+waiting one, not the shares. There are no spare flip-flops, and the ECO stage
+has run only hold and resize repairs on the routed database.
 
 ## Earlier releases
 
