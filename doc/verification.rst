@@ -974,10 +974,12 @@ The six cases, as (H, E, credit, s), are (8, 2, before, 0), where edges 4k to
 4k + 7 are held and the enqueue comes at 4k + 10; (12, 0, before, 0);
 (12, 6, after, 0); (12, 5, after, 3); (4, 2, before, 0); and
 (0, 2, after, 0). They were chosen from a sweep in a scratch copy of the
-bench, not committed, over holds of 0, 4, 8 and 12 edges, E from 0 to 7, the
-credit before or after the hold, and the four shifts: 256 cases on each
-slice. The copy also measured inside the merge the wait from the first cycle
-in which the held credit's decision was waiting to its grant.
+bench of commit 0850761, not committed, over holds of 0, 4, 8 and 12 edges, E
+from 0 to 7, the credit before or after the hold, and the four shifts: 256
+cases on each slice. The copy also measured inside the merge the wait from the
+first cycle in which the held credit's decision was waiting to its grant. Its
+held bound was still the one of 6 + 3 cycles, and it failed 6 of the 128
+four-engine cases with the credit sent after the hold.
 
 .. list-table:: Sweep of held credits after a hold (scratch copy of the bench)
    :header-rows: 1
@@ -1001,7 +1003,7 @@ in which the held credit's decision was waiting to its grant.
 No case came to the wait bound: the longest wait, 11 cycles at four engines,
 had two other engines served first, not three.
 
-.. list-table:: Held-turn cases in the cases_share run, cycles from enqueue to decision
+.. list-table:: Held-turn cases in the cases_share run of commit 72e1e95, cycles from enqueue to decision
    :header-rows: 1
 
    * - Engines
@@ -1029,10 +1031,10 @@ had two other engines served first, not three.
      - 15
      - 29
 
-With a wait bound of 3 cycles, under which a held credit would be answered
-within 17 cycles of its queue's enqueue, the four-engine cases_share run fails
-the four cases after holds of 8 and 12 edges, and the held bound fails both
-credits sent after the hold:
+In a copy of the bench with W fixed at 3 cycles (not committed), under which
+a held credit would be answered within 17 cycles of its queue's enqueue, the
+four-engine cases_share run fails the four cases after holds of 8 and 12
+edges, and the held bound fails both credits sent after the hold:
 
 .. code-block:: text
 
@@ -1040,6 +1042,22 @@ credits sent after the hold:
    its queue's enqueue (limit 17) (core edge 26253, time 23863523)
    CHECK FAILED cases_share: engine 3 held credit of edge 27854 answered at
    27881, bound 27875 (core edge 27881, time 25343375)
+
+A merge whose round robin always starts from engine 0 (``round_robin_next``
+never moves), applied by hand to a copy of the RTL with the merge's own
+round-robin assertion left out, fails the decision_share run on both builds.
+At four engines the case (12, 0, before, 0) answers engine 3's held credit 35
+cycles after the enqueue:
+
+.. code-block:: text
+
+   CHECK FAILED decision_share: held turn case: engine 3 decision 35 cycles
+   after its queue's enqueue (limit 29) (core edge 21517, time 19558499)
+
+At three engines the held-turn cases do not see that mutant: every case gives
+14 cycles, since two turns in four are free and the other engines' decisions
+from the hold are few. The share cases before them fail it there, with 16
+checks (engine 2 got 1 or 2 of about 597 decisions).
 
 Requeues long after their decisions
 -----------------------------------
@@ -1182,6 +1200,11 @@ What is not covered
 
 * Counters are never driven to their 16-bit saturation, which would take
   65,535 events.
+* No case brings a held credit's wait for a turn to the interface's bound:
+  the sweep that the held-turn cases came from measured at most 11 cycles of
+  the 15 at four engines and 2 of the 6 at three, and at three engines the
+  held-turn cases do not tell a merge whose round robin always starts from
+  engine 0 (section Held credits after a hold).
 * Only three and four engines are simulated, one count for each slice,
   because the bench does not override parameters.
 * Shift mode and the scan ports are left to the scan shift simulation.
