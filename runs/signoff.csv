@@ -13,6 +13,8 @@ sfq_slice,bench_even_bank_decision_interval_cycles,4
 sfq_slice,bench_even_bank_enqueue_interval_cycles,4
 sfq_slice,bench_even_bank_enqueue_to_searchable_cycles,6
 sfq_slice,bench_held_credit_wait_cycles,5
+sfq_slice,bench_held_turn_enqueue_to_decision_cycles,14
+sfq_slice,bench_held_turn_enqueue_to_decision_limit,20
 sfq_slice,bench_late_random_aged_requeues,127
 sfq_slice,bench_late_requeue_finish_tag,3.22176e+06
 sfq_slice,bench_late_requeue_wrap_finish_tag,1.67608e+07
@@ -93,6 +95,8 @@ sfq_slice4,bench_held_credit_wait_cycles_engine0,6
 sfq_slice4,bench_held_credit_wait_cycles_engine1,5
 sfq_slice4,bench_held_credit_wait_cycles_engine2,5
 sfq_slice4,bench_held_credit_wait_cycles_engine3,4
+sfq_slice4,bench_held_turn_enqueue_to_decision_cycles,23
+sfq_slice4,bench_held_turn_enqueue_to_decision_limit,29
 sfq_slice4,bench_late_random_aged_requeues,217
 sfq_slice4,bench_late_requeue_finish_tag,3.22176e+06
 sfq_slice4,bench_late_requeue_wrap_finish_tag,1.67608e+07
