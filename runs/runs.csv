@@ -76,3 +76,9 @@ bench_sweep,9d97905,bench,,,,,,,,make bench-sweep on both slices: 924 of 924 cas
 signoff_61b4b44_sfq_slice,61b4b44,signoff,32.5,,10.3,,0,12477.3,79418,make signoff from a clean clone with an empty home and the release bars after the bench changes: SIGNOFF PASS 29 checks; record 38 of 38; mutants 96.7% (survivor 20) and 100%; 6_final.def MD5 1d5affc8 as released; 2774 s
 ci_61b4b44,61b4b44,ci,,,,,,,,.ci/run from a clean clone with an empty home beside the sfq_slice4 sign-off run: passed in 1015 s
 signoff_61b4b44_sfq_slice4,61b4b44,signoff,29.8,,9.8,,0,16050.9,99254,make signoff-slice4 from a clean clone with an empty home and the release bars after the bench changes: SIGNOFF PASS 29 checks; record 94 of 94; mutants 93.3% (survivors 9 and 26) and 95.0% (91); 6_final.def MD5 5b6d7658 as released; 5398 s
+held_turn_sweep,0850761,bench,,,,,,,,"scratch copy of the bench (not committed): 256 cases a slice of a held credit after a hold of 0 to 12 edges, enqueue 0 to 7 edges after the rise, credit before or after the hold, four credit phases; enqueue to decision at most 14 (three engines) and 23 (four); wait for a merge turn at most 2 and 11 cycles; the held bound of 6 + 3 cycles failed 6 of the 128 four-engine cases with the credit after the hold"
+signoff_72e1e95_sfq_slice,72e1e95,signoff,32.5,,10.3,,0,12477.3,79418,make signoff from a clean clone with an empty home and the release bars with the held-turn cases: SIGNOFF FAIL on the record check alone (37 of 38): the two held-turn figures had no rows in runs/signoff.csv; the other 28 checks passed; mutants 96.7% (survivor 20) and 100%; 2843 s
+record_held_turn,623a0a3,signoff-record,,,,,,,,"signoff run --only bench --record on both slices: the held-turn rows added (14 and limit 20 at three engines, 23 and limit 29 at four), every other bench row written with its old value; bench 16 of 16 on both; 434 s and 469 s"
+ci_85952a3,85952a3,ci,,,,,,,,.ci/run from a clean clone with an empty home beside the sfq_slice4 sign-off run: passed in 1055 s
+signoff_85952a3_sfq_slice4,85952a3,signoff,29.8,,9.8,,0,16050.9,99254,make signoff-slice4 from a clean clone with an empty home and the release bars with the held-turn cases: SIGNOFF PASS 29 checks; record 96 of 96; mutants 93.3% (survivors 9 and 26) and 95.0% (91); 6_final.def MD5 5b6d7658 as released; 4789 s
+signoff_85952a3_sfq_slice,85952a3,signoff,32.5,,10.3,,0,12477.3,79418,make signoff from a clean clone with an empty home and the release bars with the held-turn cases: SIGNOFF PASS 29 checks; record 40 of 40; mutants 96.7% (survivor 20) and 100%; 6_final.def MD5 1d5affc8 as released; 2629 s

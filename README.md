@@ -78,7 +78,7 @@ gave **SIGNOFF PASS** (29 checks passed, record 38 of 38).
 | Gate-level simulation, crossings, structure | pass | pass | met |
 | No 256x64 macro | none | none (`make check-release`) | met |
 | Coverage, lines and branches | >= 90% | 99.9%, 99.7% | met |
-| Mutants, all and control | >= 85%, >= 70% | 93.3%, 100%; 96.7%, 100% with the bench of 61b4b44 | met |
+| Mutants, all and control | >= 85%, >= 70% | 93.3%, 100%; 96.7%, 100% with the bench of 85952a3 | met |
 
 Figures that rest on the SRAMs' typical-only views (paths through the
 macros, power and IR drop) are estimates.
@@ -113,7 +113,7 @@ and FF and gave **SIGNOFF PASS** (29 checks passed, record 94 of 94).
 | Gate-level simulation, crossings, structure | pass | pass | met |
 | No 256x64 macro | none | none (`make check-release-slice4`) | met |
 | Coverage, lines and branches | >= 90% | 99.9%, 99.7% | met |
-| Mutants, all and control | >= 85%, >= 70% | 90.0%, 95.0%; 93.3%, 95.0% with the bench of 61b4b44 | met |
+| Mutants, all and control | >= 85%, >= 70% | 90.0%, 95.0%; 93.3%, 95.0% with the bench of 85952a3 | met |
 
 The derivative differs from the plan's size because each engine adds about
 23,000 placed cells, most of them in its 1,024-bit bitmap and search, its
@@ -136,14 +136,14 @@ bench,size,placement,routing,slack,power,exceptions,constrained,clocks
 --record`.
 
 Since the release only the bench and the documents have changed; the RTL and
-both layouts are as released. At commit 61b4b44, with the wrap_search test and
-the bench's counting rule, `make signoff` from a clean clone with an empty home
-ended in **SIGNOFF PASS** (29 checks passed, record 38 of 38) in 46 minutes,
-with mutants at 96.7% and 100% (only mutant 20 left) and a final DEF identical
-to the release's. At the same commit `make signoff-slice4` ended in **SIGNOFF
-PASS** (29 checks passed, record 94 of 94) in 90 minutes, with mutants at 93.3%
-and 95.0% (mutants 9, 26 and 91 left) and a final DEF identical to the
-release's.
+both layouts are as released. At commit 85952a3, with the held-turn cases and
+the held bound of the interface's wait for a turn, `make signoff` from a clean
+clone with an empty home ended in **SIGNOFF PASS** (29 checks passed, record 40
+of 40) in 44 minutes, with mutants at 96.7% and 100% (only mutant 20 left) and
+a final DEF identical to the release's. At the same commit `make
+signoff-slice4` ended in **SIGNOFF PASS** (29 checks passed, record 96 of 96)
+in 80 minutes, with mutants at 93.3% and 95.0% (mutants 9, 26 and 91 left) and
+a final DEF identical to the release's.
 
 The hand-off sets are built by `make views` into `build/views` and
 `build/sfq_slice4/views` and are not committed. The integration notes
@@ -257,7 +257,8 @@ clean clone with an empty home, beside the four-engine slice's release run,
 passed at commit 3e42689 in 18 minutes (1,074 s) and at 1feef74, with the
 bench's hold rounds and neighbour marks, in 17 minutes (1,004 s), and at
 61b4b44, with the wrap_search test and the counting rule, in 17 minutes
-(1,015 s) (runs/runs.csv).
+(1,015 s), and at 85952a3, with the held-turn cases, in 18 minutes (1,055 s)
+(runs/runs.csv).
 
 | Target | What it does |
 |---|---|
